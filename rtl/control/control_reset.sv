@@ -26,15 +26,15 @@ module control_reset (
     end
   end
 
-  assign reset = ~rst_n | hold;
+  // Reset the ring registers from the hold register. Taken straight from rst_n, the reset
+  // crossed the whole partition within the port's 400 ps and missed by 20 to 33 ps.
+  assign reset = hold;
 
-  // Register the reset of the sequencer and the datapath, so that rst_n reaches only the AXI
-  // master and the ring registers. The core enters reset one cycle after them, and nothing it
-  // issues in that cycle takes effect, because rst_n holds the slices in reset for at least two
-  // edges. It also leaves reset one cycle after them, which the request register of the ring
-  // registers already covers.
+  // Register the reset of the sequencer and the datapath. The core enters reset with the ring
+  // registers, one cycle into rst_n, and leaves it one cycle after them, which the request
+  // register of the ring registers already covers.
   always_ff @(posedge clk) begin
-    core_reset <= reset;
+    core_reset <= ~rst_n | hold;
   end
 
 endmodule
