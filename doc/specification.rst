@@ -809,14 +809,13 @@ and are fixed at RTL freeze.
      - Size (um)
      - Derivation
    * - Lane slice
-     - 135.5 x 141.2
+     - 152.3 x 125.8
      - Cells and SRAMs at 47% of the core, shaped so that four slices give
        the top its aspect
    * - Control
-     - 426.9 x 48.3
-     - Spans the four slices' port windows; height from the horizontal
-       tracks that its middle needs, with the two instruction memories
-       turned R90 on its north side, one at each end
+     - 460.5 x 90.7
+     - Spans the four slices' port windows; height from the two upright
+       instruction memories, one at each end
    * - Top
      - 539.8 x 226.5 (2.38 to 1)
      - Four slices, three channels, the north channel, control and the strip
@@ -845,13 +844,18 @@ data stand west of the middle and the high halves east of it. About 1,900
 nets cross the middle of control, among them every load and store line
 between the AXI4 pins and the slice bundles. M2, M4 and M6 give 49 tracks a
 micron there after the global router's reserve, so at 85% use the middle
-needs a core 46 um tall. Control's height is therefore set by its tracks,
-and its utilization is about 39%, under the planned 54%. At 35 um, with the
-memories in the middle or at the ends, M2 and M4 overflowed. The middle 80 um
-is held to 40% of cells during global placement. The memories stand at the
-ends because they take M2 and M4 over their whole length, and standing
-either side of the middle they left the global route overflowing under
-them.
+needs a core at least 46 um tall. The middle 80 um is held to 40% of cells
+during global placement.
+
+Control's height is set by its instruction memories, which stand upright
+(84 um) at the two ends with their pins facing the rows. Turned R90 they
+would fit a 48 um partition, but every fourth pin of the memory then lies
+beside the end of one of its M4 supply bars, and the detailed router finds
+no access to it. Standing in the middle, or either side of it, they would
+take M2 and M4 across the whole height where the 1,900 nets cross. The
+memories drive about 200 um to the decoder, so their outputs are repeated
+every 100 um. Control's utilization is therefore about 20%, far under the
+planned 54%.
 
 The strip's height is set by its horizontal tracks at the centre, where the
 rotate network (384 bits each way between the slices and the top register)

@@ -279,3 +279,72 @@ reach the same pin without trouble. Three floorplans of control have now failed 
 wires of -84 to -164 ps and no pin access). The next attempt must solve the memories' pin
 access first, for example with the memories unturned and their pins facing the rows, and
 then either register the memory outputs in fetch or keep the memories near the decoder.
+
+Cause of the missing pin access
+-------------------------------
+
+The memory's LEF explains why only some pins fail. Its signal pins are 24 nm M4 squares on a
+0.288 um pitch along the left edge, and its supply pins are 96 nm M4 bars across the macro
+on a 0.384 um pitch, which start 48 nm inside that edge::
+
+   PIN rd_out[0]   RECT 0.000 0.048 0.024 0.072
+   PIN VSS         RECT 0.048 0.000 16.672 0.096
+   PIN VDD         RECT 0.048 0.384 16.672 0.480
+   PIN rd_out[4]   RECT 0.000 1.200 0.024 1.224
+
+Every fourth signal pin (``rd_out[0]``, ``rd_out[4]`` and so on) lies within the span of a
+bar, 24 nm from its end. Upright, the router leaves such a pin along M4, away from the bar.
+Turned, M4 runs along the edge, so the pin can only be reached by a via from M5, and the via's
+M4 landing (46 x 24 nm, long in M4's direction) runs parallel to the bar's 96 nm end at 24 nm,
+under the spacing that M4 needs there. The router stops at the first such pin. No placement
+or strap change can help, so control's memories must stand upright.
+
+Run 10: upright memories at the ends
+------------------------------------
+
+Upright, each memory is 84 um tall, so control's die grows to 460.5 x 90.7 um and its
+utilization falls to about 20%. To keep the top's outline at 2.5 to 1, the slice is reshaped
+from 135.5 x 141.2 um to 152.3 x 125.8 um (same area, placed again from its floorplan). The
+memories stand at the two ends, the west one mirrored, with their pins facing the rows and on
+M4 tracks. The placement repair now puts a repeater every 100 um at most
+(``repair_design -max_wire_length 100``), which the memories' 200 um output wires to the
+decoder need.
+
+.. list-table:: Run 10, upright memories at the ends (RTL of ``77e2259``)
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Register to register (ps)
+     - Hold (ps)
+     - Cells
+     - Utilization (%)
+     - Skew SS (ps)
+   * - Placement
+     - -19.6
+     - -4.1
+     - 0.6
+     - 29,525
+     - 18.4
+     -
+   * - Clock tree and repair
+     - -28.0
+     - 3.0
+     - 2.9
+     - 35,384
+     - 19.8
+     - 69.3
+
+The memory paths now meet timing (the worst register path after the tree starts at the east
+memory, +3.0 ps). Every failing path starts at ``rst_n`` and ends at a ring register's
+synchronous reset::
+
+   Startpoint: rst_n (input port clocked by clk)
+   Endpoint: program_data[5]$_SDFFE_PP0P_
+                                -28.0   slack (VIOLATED)
+
+The ring registers took ``~rst_n | hold``, so ``rst_n`` had to reach about 500 registers across
+the partition within the port's 400 ps. They now take the hold register, which rises in the
+same cycle as the registered core reset (commit ``6daaf05``), and the run was stopped before its
+global route. A first version that reset the core from the hold register as well let a load
+reach AR in the second cycle of a reset, which the bench's ``core_reset`` run caught.

@@ -42,6 +42,10 @@ databases, and never in the committed files.
      - lane slice, ``4_2_stitch.odb``
      - ``check_keepouts`` of ``check_floorplan.py``
      - failed, exit 1
+   * - west instruction memory turned R0, facing the die edge (upright memories)
+     - control, ``4_3_place.odb``
+     - ``check_floorplan.py``
+     - failed, exit 1
 
 The tools' own lines::
 
@@ -71,6 +75,9 @@ The tools' own lines::
    check_floorplan: FAIL: 414 slice 0 pins on the S edge between 10.6 and 70.6 um, 71 outside, e.g. mv_s0_imm[0]
    check_floorplan: FAIL: 414 slice 3 pins on the S edge between 356.5 and 416.5 um, 71 outside, e.g. mv_s3_imm[0]
 
+   check_floorplan: FAIL: u_fetch.u_imem_low.u_macro: R0 with pins on its W side, 17.80 um from its end, planned MY facing the rows
+   check_floorplan: FAIL: no AXI pin over the SRAMs (17.8 to 34.5, 442.7 to 459.4 um), 23 are, e.g. axi_rdata[0]
+
 Cause and fix
 -------------
 
@@ -81,5 +88,5 @@ to six lanes after the control floorplan was made. A changed slice outline now r
 control floorplan through its stage key.
 
 ``place_macro`` already refuses a macro outside the core or on another macro (MPL-0034,
-MPL-0041), so ``check_macros`` mostly guards what is placed through odb: the control
-partition's turned memories, the site grid and the orientation.
+MPL-0041), so ``check_macros`` mostly guards what is placed through odb: the site grid and
+the orientation.

@@ -292,11 +292,13 @@ def main():
     else:
         check(len(macros) == 2, f"{len(macros)} instruction SRAMs, 2 planned")
         for inst in macros:
+            west = inst.getBBox().xMax() < centre
+            orient = "MY" if west else "R0"
             side = macro_pin_side(inst)
-            top_gap = microns(block, die.yMax() - inst.getBBox().yMax())
-            check(inst.getOrient() in ("R90", "MXR90") and side == "S" and top_gap < 3.0,
-                  f"{inst.getName()}: {inst.getOrient()}, pins on its {side} side, "
-                  f"{top_gap:.2f} um below the north edge")
+            end_gap = microns(block, inst.getBBox().xMin() - die.xMin() if west else die.xMax() - inst.getBBox().xMax())
+            check(inst.getOrient() == orient and side == ("E" if west else "W") and end_gap < 3.0,
+                  f"{inst.getName()}: {inst.getOrient()} with pins on its {side} side, "
+                  f"{end_gap:.2f} um from its end, planned {orient} facing the rows")
         spans = sorted((microns(block, m.getBBox().xMin()), microns(block, m.getBBox().xMax())) for m in macros)
         axi = [b for b in block.getBTerms() if b.getName().startswith("axi_")]
         over = [b.getName() for b in axi if any(low < pin_x(block, b) < high for low, high in spans)]

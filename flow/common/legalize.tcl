@@ -10,7 +10,7 @@ estimate_parasitics -placement
 
 # buffer the ports, then repair slew, capacitance, fanout and setup
 buffer_ports
-repair_design
+repair_design {*}$repair_design_args
 repair_timing -setup -repair_tns 100
 
 # legalize and connect the new cells' supplies

@@ -7,11 +7,11 @@ set top_aspect 2.5
 set slice_count 4
 set channel_width 12.0
 
-# Control's height is set by its horizontal tracks, not by its cells. About 1,900 nets cross its
-# middle between the AXI4 pins, the instruction memories and the four slice bundles. M2, M4 and
-# M6 give 49 tracks a micron after the global router's reserve, so at 85% use the middle needs
-# a core 46 um tall, and the die is 48.2 um with its margins.
-set control_height 48.2
+# Control's height is set by its two instruction memories, which stand upright (84 um), not by
+# its cells. With a 1.08 um row band above and below each, up to four rows of shift to put
+# their pins on tracks and the core margins, the die is 90.5 um. That leaves far more
+# horizontal tracks than the 46 um that the 1,900 nets across its middle need.
+set control_height 90.5
 set strip_height 32.0
 
 # Slices 0 and 1 stand in R0, slices 2 and 3 mirrored, so that every slice's control ports lie

@@ -31,15 +31,16 @@ set origins [slice_origins $slice_die_width]
 set control_x [expr {$slice_die_width - $control_window}]
 set die_width [expr {[lindex $origins end] + $control_window - $control_x}]
 
-# Size the height for the planned utilization, but never below the turned SRAMs, their
-# keep-out and a band of rows under them for the sequencer and the output banks, nor below
-# the height that the horizontal tracks across the middle need, which binds. The cell
-# area grows by about a fifth from synthesis to placement, mostly in port buffers and slew
-# repair along the 400 um rows, and by a tenth more in the clock tree and hold repair.
+# Size the height for the planned utilization, but never below the upright SRAMs with a row
+# band above and below them, nor below the height that the horizontal tracks across the middle
+# need. The memories bind. The cell area grows by about a fifth from synthesis to placement,
+# mostly in port buffers and slew repair along the 460 um rows, and by a tenth more in the
+# clock tree and hold repair.
 set utilization 0.54
 set placement_growth 0.36
 set core_margin 1.08
 set sram_keepout 2.0
+set sram_halo_y 1.08
 foreach lib [[ord::get_db] getLibs] {
   set site_object [$lib findSite $site]
   if {$site_object ne "NULL"} {
@@ -48,12 +49,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site_object getWidth]) / $dbu}]
 set row_height [expr {double([$site_object getHeight]) / $dbu}]
-set band_height [expr {24 * $row_height}]
-set sram_depth [expr {double([[[lindex $srams 0] getMaster] getWidth]) / $dbu}]
-set sram_length [expr {double([[[lindex $srams 0] getMaster] getHeight]) / $dbu}]
+set sram_width [expr {double([[[lindex $srams 0] getMaster] getWidth]) / $dbu}]
+set sram_height [expr {double([[[lindex $srams 0] getMaster] getHeight]) / $dbu}]
 set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
 set core_area [expr {($cell_area * (1.0 + $placement_growth) + $sram_area) / $utilization}]
-set core_height [expr {max($core_area / $core_width, $sram_depth + $sram_keepout + $band_height,
+set core_height [expr {max($core_area / $core_width, $sram_height + 2 * $sram_halo_y,
   $control_height - 2 * $core_margin)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -64,61 +64,55 @@ initialize_floorplan -site $site \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $kit_dir/openRoad/make_tracks.tcl
 
-# Move a placed memory east by whole sites and down by whole rows, as little as it takes, until
-# its pins' centres lie on M5 tracks in x and M4 tracks in y. Turned R90, the pins are M4
-# squares on a 0.288 um pitch along the south edge, and off the tracks the detailed router finds
-# no access to them and stops (DRT-0255).
-proc snap_to_tracks {inst site_width row_height} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set m4 [[$block findTrackGrid [$tech findLayer M4]] getGridY]
-  set m5 [[$block findTrackGrid [$tech findLayer M5]] getGridX]
-  set m4_pitch [expr {[lindex $m4 1] - [lindex $m4 0]}]
-  set m5_pitch [expr {[lindex $m5 1] - [lindex $m5 0]}]
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-      break
-    }
+# Stand the two instruction memories upright at the two ends, low half to the west, centred
+# on the core's height, with their pins facing the rows. Their pins are all on the LEF's left
+# edge, so the west one is mirrored. Turned R90 they fit a 48 um partition, but every fourth
+# pin then lies beside the end of an M4 supply bar of the macro, and the detailed router
+# finds no access to it (DRT-0073).
+set sram_y [expr {$core_margin + round(($core_height - $sram_height) / 2 / $row_height) * $row_height}]
+
+# Move them to the nearest row on which the SRAM pins' centres lie on M4 tracks. Off the
+# tracks the detailed router finds no access to them either (DRT-0255).
+foreach mterm [[[lindex $srams 0] getMaster] getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    break
   }
-  lassign [$inst getLocation] x y
-  for {set row 0} {$row <= 8} {incr row} {
-    for {set site 0} {$site <= 16} {incr site} {
-      $inst setLocation [expr {$x + $site * $site_width}] [expr {$y - $row * $row_height}]
-      set box [$iterm getBBox]
-      set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {($centre_x - [lindex $m5 0]) % $m5_pitch == 0 && ($centre_y - [lindex $m4 0]) % $m4_pitch == 0} {
-        return
-      }
-    }
+}
+set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
+set row_dbu [expr {round($row_height * $dbu)}]
+set wanted [expr {round($sram_y * $dbu)}]
+set snapped ""
+foreach step {0 -1 1 -2 2 -3 3 -4 4} {
+  set y [expr {$wanted + $step * $row_dbu}]
+  if {($y + $pin_offset - $m4_origin) % $m4_pitch == 0} {
+    set snapped $y
+    break
   }
-  error "floorplan: no place near [$inst getName] puts its pins on tracks"
+}
+if {$snapped eq ""} {
+  error "floorplan: no row within 4 of the centre puts the SRAM pins on M4 tracks"
+}
+set sram_y [expr {double($snapped) / $dbu}]
+if {$sram_y < $core_margin || $sram_y + $sram_height > $core_margin + $core_height} {
+  error "floorplan: the SRAMs at y $sram_y um leave the core"
 }
 
-# Turn the two instruction memories R90, which puts their pins on the south side, and stand
-# them against the north core edge at the two ends, low half to the west. About 1,900 nets
-# cross the middle between the AXI4 pins and the four slice bundles, and the memories take M2
-# and M4 over their whole length: standing either side of the middle, they left the global
-# route 14,594 overflow under them. The track snap below moves a memory east by up to 16
-# sites, so the east one starts that far inside.
-set sram_y [expr {$core_margin + floor(($core_height - $sram_depth) / $row_height) * $row_height}]
 set sram_places [list \
-  *u_imem_low.* $core_margin \
-  *u_imem_high.* [expr {$core_margin + round(($core_width - $sram_length) / $site_width - 17) * $site_width}]]
-foreach {pattern sram_x} $sram_places {
+  *u_imem_low.* $core_margin MY \
+  *u_imem_high.* [expr {$core_margin + floor(($core_width - $sram_width) / $site_width) * $site_width}] R0]
+foreach {pattern sram_x orient} $sram_places {
   set matches [lsearch -all -inline -glob [lmap sram $srams {$sram getName}] $pattern]
   if {[llength $matches] != 1} {
     error "floorplan: SRAM pattern $pattern matches [llength $matches] instances"
   }
-
-  # place_macro checks the unturned outline against the core, so turn and place through odb
   set inst [$block findInst [lindex $matches 0]]
-  $inst setOrient R90
-  $inst setLocation [expr {round($sram_x * $dbu)}] [expr {round($sram_y * $dbu)}]
-  snap_to_tracks $inst [expr {round($site_width * $dbu)}] [expr {round($row_height * $dbu)}]
+  place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
-  puts [format "floorplan: %s at %.3f %.3f um, with its pins on tracks" [$inst getName] \
-    [expr {double([lindex [$inst getLocation] 0]) / $dbu}] [expr {double([lindex [$inst getLocation] 1]) / $dbu}]]
+  puts [format "floorplan: %s %s at %.3f %.3f um, with its pins on M4 tracks" [$inst getName] $orient $sram_x $sram_y]
 }
 check_macros
 
@@ -126,7 +120,7 @@ check_macros
 set tap_distance 25
 tapcell -distance $tap_distance \
   -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x 1.08 -halo_width_y $sram_keepout
+  -halo_width_x $sram_keepout -halo_width_y $sram_halo_y
 
 # Drop each slice bundle over its slice's port window, pin for pin. A mirrored slice shows
 # its pins in the opposite order.

@@ -26,12 +26,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The memories' supply pins are M4 bars across the whole macro, upright once it is turned,
-# so the M6 straps above take them instead. The core's M5 straps stop 3 um short of the
-# memories' south edge, where the router reaches each signal pin through M5. With the usual
-# 0.5 um halo a strap stood below some pins and left them no access (DRT-0073).
-define_pdn_grid -name sram -macro -cells fakeram_256x128 -orient {R90 MXR90} -halo {0.5 3.0 0.5 0.5} -voltage_domains CORE
-add_pdn_connect -grid sram -layers {M4 M6}
+# The memories' supply pins are M4 bars across the whole macro: the M5 straps above take them.
+define_pdn_grid -name sram -macro -cells fakeram_256x128 -orient {R0 MY} -halo {0.5 0.5 0.5 0.5} -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 check_supplies {VDD VSS}

@@ -8,3 +8,7 @@ set core_period_ps 1176
 set flow_sdc constraints/control/func.sdc
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
+
+# Repeat wires longer than 100 um. Each instruction memory stands at one end and drives about
+# 200 um to the decoder, which the timing repair left as one unbuffered wire (372 ps at SS).
+set repair_design_args {-max_wire_length 100}

@@ -8,3 +8,4 @@ set core_period_ps 1176
 set flow_sdc constraints/lane_slice/func.sdc
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
+set repair_design_args {}
