@@ -348,3 +348,51 @@ the partition within the port's 400 ps. They now take the hold register, which r
 same cycle as the registered core reset (commit ``6daaf05``), and the run was stopped before its
 global route. A first version that reset the core from the hold register as well let a load
 reach AR in the second cycle of a reset, which the bench's ``core_reset`` run caught.
+
+Run 11: ring registers reset from the hold register
+---------------------------------------------------
+
+The same floorplan as run 10, with the RTL of ``6daaf05``.
+
+.. list-table:: Run 11 (RTL of ``6daaf05``)
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Register to register (ps)
+     - Hold (ps)
+     - Cells
+     - Utilization (%)
+     - Skew SS (ps)
+     - Overflow
+   * - Placement
+     - -26.2
+     - -3.1
+     - 0.0
+     - 29,588
+     - 18.4
+     -
+     -
+   * - Clock tree and repair
+     - -6.5
+     - -6.5
+     - -2.7
+     - 35,384
+     - 19.8
+     - 66.3
+     -
+   * - Global route and repair
+     - -8.6
+     - -8.6
+     - -12.4
+     - 36,357
+     - 20.0
+     - 79.4
+     - 0
+
+The ``rst_n`` paths are gone. At placement the worst path is ``scan_en`` into the ALU's
+scan-flop enables (-26.2 ps with ideal clocks), which the tree's latency covers. After the
+global route the worst setup path runs from the east memory to the scalar unit's operand
+register (-8.6 ps), and the worst hold path from the load return register to slice 2's load
+data (-12.4 ps at FF); the repair on the extracted routes takes both. The tree needed 1,384
+delay buffers in six balancing passes.

@@ -35,3 +35,9 @@ lane_slice_route,lane_slice,5_2_grt,-30.1,-685.0,-0.6,0,,5866.7,47.11,46357,2026
 control_route,control,4_3_place,-9.1,-616.2,-0.4,,,4382.5,36.9,28460,2026-12-20,87c5595
 control_route,control,5_1_cts,-33.1,-6806.3,-1.8,,,4879.5,39.44,33583,2026-12-20,c50421a
 control_route,control,5_2_grt,-163.5,-42010.0,-31.9,0,,5001.0,40.06,34734,2026-12-20,cad0716
+control_route,control,4_3_place,-19.6,-534.0,0.6,,,4562.5,18.40,29525,2026-12-21,8b365e7
+control_route,control,5_1_cts,-28.0,-2714.6,2.9,,,5114.1,19.76,35384,2026-12-21,8b365e7
+lane_slice_route,lane_slice,4_3_place,-6.5,-108.5,-0.4,,,5435.3,44.72,42619,2026-12-21,8b365e7
+control_route,control,4_3_place,-26.2,-1021.5,0.0,,,4578.3,18.44,29588,2026-12-21,d8bca0a
+control_route,control,5_1_cts,-6.5,-21.2,-2.7,,,5122.0,19.78,35384,2026-12-21,d8bca0a
+control_route,control,5_2_grt,-8.6,-13.9,-12.4,0,,5217.4,20.01,36357,2026-12-21,d8bca0a
