@@ -159,3 +159,53 @@ routes every net again after the repair. That route took 10 minutes without over
 The repair's estimate and the full route after it disagree by about 37 ps on the worst paths,
 which start at the move bundle's source registers (``move_src[23]`` into the register file and
 ``rot_out_data[53]``). Detailed route and the repair on its extracted wires come next.
+
+The third pass was stopped in its detailed route's second iteration (5,243 markers at 90%)
+when control's floorplan changed.
+
+Fourth pass: slice reshaped for the upright control memories
+------------------------------------------------------------
+
+Control's instruction memories must stand upright (``control_route``, run 10), which makes
+control 90.7 um tall. To keep the top at 2.5 to 1 the slice is reshaped to 152.3 x 125.8 um,
+with the same area, and placed again from its floorplan.
+
+.. list-table:: Fourth pass (commit ``8b365e7``)
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Register to register (ps)
+     - Hold (ps)
+     - Cells
+     - Utilization (%)
+     - Skew SS (ps)
+   * - Placement
+     - -6.5
+     - -6.5
+     - -0.4
+     - 42,619
+     - 44.7
+     -
+   * - Clock tree and repair
+     - -12.4
+     - -7.0
+     - -4.6
+     - 45,800
+     - 46.6
+     - 57.5
+
+The tree took 537 delay buffers. Its worst path runs from ``move_src[39]`` to a clock gate's
+enable.
+
+The first global route had no overflow, but the full route after the repair still had 17
+gcells one track over after 50 more iterations, all between x = 114 and 128 um and y = 119
+and 125 um, at the control port window on the north edge, where the repair's buffers on
+``ld_data`` and ``mv_xs_data`` crowd the pins::
+
+   M4   414582   90460   21.82%   1 /  0 /  7
+   Total                           3 /  2 / 17
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The stage stopped without a database. Up to 50 such gcells are now left to the detailed
+router, and the stage was run again.
