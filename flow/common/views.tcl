@@ -18,7 +18,15 @@ file mkdir $views
 # crosses it on M7 only. The netlist goes with the abstract.
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
-  write_verilog -remove_cells [find_physical_only_masters] $views/$level.v
+  set physical_only {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[sta::find_liberty_cell [$master getName]] eq "NULL"} {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_only $views/$level.v
   puts "views: $views/$level.lef, $views/$level.v"
   exit
 }
