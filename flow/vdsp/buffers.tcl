@@ -77,9 +77,12 @@ proc partition_branch {pin} {
     -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
     -buffer_name partition_$pin -net_name partition_$pin]
 
-  # Connect the supplies first: global_connect passes over cells that are dont_touch.
+  # Connect the supplies first: global_connect passes over cells that are dont_touch. The
+  # chains' nets are kept too, since repair cannot buffer a net whose loads it may not touch
+  # (RSZ-3006).
   global_connect
   set_dont_touch $buffers
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffers -filter "direction == output"]]
   puts "partition_branch: $pin to [llength $loads] partition pins over [dict size $groups] channels"
 }
 
@@ -104,6 +107,7 @@ proc scan_branches {} {
   }
   global_connect
   set_dont_touch $buffers
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffers -filter "direction == output"]]
   puts "scan_branches: $count partition scan pins up the channels"
 }
 
