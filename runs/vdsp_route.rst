@@ -157,3 +157,37 @@ registers are clocked 141.7 ps before the top's at SS in this run, because their
 still carry the placed partitions' ideal clock. The top is being routed in detail against
 these views while the partitions' own routing goes on. It will be balanced again on the
 routed partitions' views.
+
+Trial on the new partitions
+---------------------------
+
+The partitions were reshaped (slice 152.3 x 125.8 um, control 460.5 x 90.7 um) while their
+own routing ran, so the top's stages were tried early on stand-in views: abstracts and
+timing models written from each partition's global-route database, with placement wire
+estimates and no wire load in the models. Figures from these views are not kept. The
+floorplan gives a die of 644.8 x 263.8 um (2.44 to 1), channels of 11.88 um and a strip
+of 32.13 um.
+
+The grid stopped at once::
+
+   [WARNING PDN-0178] Remaining channel (84.5120, 261.7020) - (560.2560, 262.7190) on M7 for nets: VSS
+   [ERROR PDN-0179] Unable to repair all channels.
+
+The channel is the band of four rows above control. Two, three and four rows, the old strap
+offsets and the old 0.5 um halos all failed the same way. The band held only the AXI4 port
+buffers, so the core now ends at control's north edge (die 644.8 x 262.7 um, 2.45 to 1) and
+the grid builds. Each AXI4 port stands straight above control's own pin, which control
+buffers, and the top's port buffers on them are taken out again after ``buffer_ports``.
+That count (514 of 618 ports) also showed that ``buffer_ports`` passes over the constant
+outputs.
+
+Placement then stopped in repair on a net of the reset and test branches, whose buffers are
+``dont_touch`` (RSZ-3006). The branches' nets are now kept from repair too. The top placed at
++69.9 ps.
+
+The clock tree stage stopped in legalization: 160 of its 600 hold buffers had no place
+(DPL-0036). All of them stand on AXI4 inputs into control (``axi_rdata[142]`` and so on) at
+the die's north edge, where no row is left. On the stand-in views control's registers are
+clocked later than the top's, so each AXI4 input needed about two hold buffers. Whether
+the routed views, whose clock tree paths carry wire, leave such misses, and where their
+buffers then go, is open.
