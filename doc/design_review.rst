@@ -98,14 +98,15 @@ failing case, the fix that is now in the specification, and the bench run
        memories with halos fill that height over 172 um, leaving no rows for
        the sequencer, the output banks or hold buffers above slices 1 and 2.
      - serious
-     - Control is centred over the slices, with the memories on its north
-       side facing rows, slices 2 and 3 mirrored, and slice control ports on
-       the 60 um nearest the die centre. Its height is set by the horizontal
-       tracks that its middle needs (426.9 x 48.3 um), which puts it at about
-       39% instead of 54%.
-     - Runs ``control_place`` and ``control_route`` (global route without
-       overflow at 48.3 um, overflow at 35 um) and the top floorplan, whose
-       script checks that every slice control port lies under control
+     - Control is centred over the slices, slices 2 and 3 mirrored, and
+       slice control ports on the 60 um nearest the die centre. Turned, the
+       memories' pins have no access for the router, so they stand upright
+       at control's two ends facing the rows, and their 84 um set control's
+       height (460.5 x 90.7 um), which puts it at about 20% instead of 54%.
+     - Runs ``control_place`` and ``control_route`` (overflow at 35 um, no
+       pin access turned, global route without overflow upright) and the top
+       floorplan, whose script checks that every slice control port lies
+       under control
    * - DR-10
      - The top's supplies were M7 to M9 only, but about 9,000 top cells stand
        in the strip, channels and corners with no followpins, so the supply

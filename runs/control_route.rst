@@ -396,3 +396,15 @@ global route the worst setup path runs from the east memory to the scalar unit's
 register (-8.6 ps), and the worst hold path from the load return register to slice 2's load
 data (-12.4 ps at FF); the repair on the extracted routes takes both. The tree needed 1,384
 delay buffers in six balancing passes.
+
+Run 11's detailed route found an access point for every memory pin and ended its first
+iteration with 18,485 markers after 40 minutes. In its second iteration, at 24.6 GB, the
+kernel stopped it for lack of memory, with the slice's detailed route (18 GB) and a CI run on
+the same 47 GB machine::
+
+   Out of memory: Killed process 17918 (openroad.bin) total-vm:27252368kB, anon-rss:26672632kB
+
+Control's core is 2.2 times the slice's, almost empty (20%), and every row carries its M1 and
+M2 rails with their vias (1.7 million V1 shapes), which the router holds in memory whatever
+the cells. Detailed routes now run one at a time, or with control at four threads beside the
+slice.
