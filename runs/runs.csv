@@ -41,3 +41,5 @@ lane_slice_route,lane_slice,4_3_place,-6.5,-108.5,-0.4,,,5435.3,44.72,42619,2026
 control_route,control,4_3_place,-26.2,-1021.5,0.0,,,4578.3,18.44,29588,2026-12-21,d8bca0a
 control_route,control,5_1_cts,-6.5,-21.2,-2.7,,,5122.0,19.78,35384,2026-12-21,d8bca0a
 control_route,control,5_2_grt,-8.6,-13.9,-12.4,0,,5217.4,20.01,36357,2026-12-21,d8bca0a
+lane_slice_route,lane_slice,5_1_cts,-12.4,-33.9,-4.6,,,5790.7,46.64,45800,2026-12-21,d8bca0a
+lane_slice_route,lane_slice,5_2_grt,-17.6,-221.0,-9.6,17,,5865.9,47.04,46479,2026-12-21,d8bca0a

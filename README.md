@@ -19,7 +19,7 @@ The machine, its encoding, latencies and physical plan are in
 ## Targets and results
 
 Figures come from the runs named beside them, recorded in `runs/runs.csv`
-with the commit they were made on (up to `d864a8e`). Placement figures are at
+with the commit they were made on (up to `d8bca0a`). Placement figures are at
 SS with scan flops, clock gates, 5% OCV and 35 ps uncertainty, ideal clocks
 and estimated wires. Routed figures use extracted parasitics. Every figure
 that rests on the SRAMs' typical-only timing, or on a partition's view, is an
@@ -32,19 +32,19 @@ estimate.
 | Bench runs | 12, all pass, under 40 s | 12 pass, 23 to 40 s on a loaded machine | `make bench`; signoff `bench` at every level |
 | Coverage of lines and branches | at least 90% | slice 99.7 / 99.5%, control 100 / 100%, top 99.8 / 99.5% | signoff `coverage` in CI |
 | Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | slice 30 / 20, control 30 / 19, top 30 / 20 | signoff `mutants` in CI |
-| Lane slice setup slack after placement | -59 ps | -4.1 ps (third pass, reshaped slice) | `lane_slice_route` |
-| Lane slice setup slack, routed | sign-off at 0 | -40.0 ps, missed (first pass); third pass -30.1 ps after global route, in detailed route | `lane_slice_route` |
-| Control setup slack after placement | -59 ps | -9.1 ps (resized control, memories at the ends) | `control_route` |
-| Control setup slack after the clock tree | sign-off at 0 | -33.1 ps from `rst_n`, -0.1 ps between registers; -163.5 ps after global route | `control_route` |
-| Top setup slack after global route | sign-off at 0 | -76.0 ps on the old partitions' placed views | `vdsp_route` |
-| Lane slice utilization | 47% | 47.1% after global route | `lane_slice_route` |
-| Control utilization | 54% | 39.4% after the clock tree, missed: sized by its horizontal tracks | `control_route` |
-| SLVT share of cells | at most 35% | slice 13.0% after global route, control 9.4% after the tree; top 26.4% (old) | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Clock skew at SS | | slice 52.1 ps, control 41.9 ps after the tree's repair; top clk 42.2 ps (old) | same runs |
-| Outline | about 2.5 to 1 | partitions sized for 2.5 to 1 (slice 135.5 x 141.2 um, control 426.9 x 48.3 um); top not yet placed on them | to be fixed at RTL freeze |
-| Channels between partitions | at most 12 um | 11.6, 11.8, 11.6; north 11.9 (old top floorplan) | top floorplan |
+| Lane slice setup slack after placement | -59 ps | -6.5 ps (fourth pass, slice reshaped to 152.3 x 125.8 um) | `lane_slice_route` |
+| Lane slice setup slack, routed | sign-off at 0 | -40.0 ps, missed (first pass); fourth pass -12.4 ps after the tree, -17.6 ps after global route, in detailed route | `lane_slice_route` |
+| Control setup slack after placement | -59 ps | -26.2 ps from `scan_en` with ideal clocks, -3.1 ps between registers (upright memories, run 11) | `control_route` |
+| Control setup slack after the clock tree | sign-off at 0 | -6.5 ps after the tree, -8.6 ps after global route without overflow (run 11) | `control_route` |
+| Top setup slack after global route | sign-off at 0 | -76.0 ps on the old partitions' placed views; not yet routed on the new ones | `vdsp_route` |
+| Lane slice utilization | 47% | 47.0% after global route | `lane_slice_route` |
+| Control utilization | 54% | 20.0% after global route, missed: its height is set by the upright instruction memories | `control_route` |
+| SLVT share of cells | at most 35% | slice 13.9%, control 7.2% after global route; top 31.4% placed on stand-in views | `lane_slice_route`, `control_route`, `vdsp_route` |
+| Clock skew at SS | | slice 57.5 ps, control 66.3 ps after the tree's repair (131.4 and 79.4 ps on global-route wires) | same runs |
+| Outline | about 2.5 to 1 | 644.8 x 262.7 um (2.45 to 1) in the top's trial floorplan on the reshaped partitions | `vdsp_route`; fixed at RTL freeze |
+| Channels between partitions | at most 12 um | 11.88, 11.88, 11.88; north 11.88 | top trial floorplan |
 | Static IR drop | 0.6% a partition, 2.4% top | not measured yet | |
-| Placed cells | about 139,000 | about 229,000 (4 x 45,405 + 33,583 after the trees, 13,897 top), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
+| Placed cells | about 139,000 | about 222,000 (4 x 46,479 + 36,357 after global route, about 13,000 top), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
 | Whole sign-off at every level | SIGNOFF PASS | not run | |
 
 ## Status
@@ -55,34 +55,37 @@ reason). Every bench run passes at every level, the mutant bars are met with
 one survivor left in control, and coverage is in CI. The design review's
 second reading gave six cases (DR-14 to DR-19 in the review table).
 
-The first routing passes changed the design in three ways. Control's global
-route overflowed at 35 um of height, because about 1,900 nets cross its
-middle, so control is now sized by its horizontal tracks (426.9 x 48.3 um,
-about 39% utilization against the planned 54%), with its instruction
-memories at its two ends and the AXI4 pins between them. The slice is
-reshaped to 135.5 x 141.2 um so that the top keeps its 2.5 to 1 outline.
-Control's clock tree run showed a partition input (`st_s0_valid`) reaching
-clock-gate enables without a register, so every such input now enters a
-plain register first (commit `87a5679`).
+The routing passes changed the design in four ways. Control's global route
+overflowed at 35 um of height, because about 1,900 nets cross its middle.
+Turned R90 to fit a short partition, the instruction memories' pins had no
+access for the detailed router (every fourth pin lies beside the end of one of
+the macro's M4 supply bars), so they now stand upright at control's two ends,
+facing the rows. That makes control 460.5 x 90.7 um (about 20% utilization
+against the planned 54%), and the slice is reshaped to 152.3 x 125.8 um so
+that the top keeps its 2.5 to 1 outline. Every partition input enters a plain
+register before any clock-gate enable (commit `87a5679`), and control's ring
+registers take their reset from the hold register instead of `rst_n`, which
+missed by 28 ps across the partition (commit `6daaf05`).
 
-On this floorplan both partitions are through their clock trees and in
-routing. The lane slice is at -21.1 ps after its tree and -30.1 ps after
-global route, without overflow, and was in detailed route at this commit.
-Control's global route has no overflow with its memories at the ends, but
-their output wires miss by up to 164 ps and its detailed route finds no
-access to the turned memories' pins (DRT-0073), so control needs another
-floorplan. Neither has a routed database, GDS or views yet, the top has not
-been placed on these partitions, no level has a whole sign-off run, and the
-RTL is not frozen. `signoff/pending` lists every miss.
+On these floorplans the lane slice is at -17.6 ps after global route and was
+in detailed route at this commit (53 markers after 14 iterations). Control is
+at -8.6 ps after global route without overflow; its detailed route passed the
+memories' pin access, was stopped once by the machine running out of memory
+beside the slice's, and was running again at this commit. The top's stages
+were tried on stand-in views of the globally routed partitions: its grid,
+port buffering and branch repair were fixed, and its clock tree stage stops
+on hold buffers for the AXI4 inputs into control, which have no row. No level
+has a routed database, GDS or views yet, no level has a whole sign-off run,
+and the RTL is not frozen. `signoff/pending` lists every miss.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written; DR-14 to DR-19 found after the first review |
-| RTL and bench | complete; partition inputs registered before every enable; not frozen |
+| RTL and bench | complete; partition inputs registered before every enable; ring registers reset from the hold register; not frozen |
 | Mutants and coverage | in CI; control survivor 91 open |
-| Lane slice | reshaped, placed at -4.1 ps and 44.8%, clock tree -21.1 ps, global route -30.1 ps without overflow; detailed route running |
-| Control | resized; global route without overflow at -163.5 ps (end memories' output wires); detailed route stops on the turned memories' pins (DRT-0073) |
-| Top | last placed and globally routed on the old partitions' placed views (-76 ps); to be rebuilt on the routed views |
+| Lane slice | reshaped, placed at -6.5 ps and 44.7%, clock tree -12.4 ps, global route -17.6 ps (17 gcells over at its control port window); detailed route running |
+| Control | upright memories, placed at -26.2 ps (ideal clocks), clock tree -6.5 ps, global route -8.6 ps without overflow; detailed route running |
+| Top | trial on stand-in views: floorplan 644.8 x 262.7 um, placed at +69.9 ps, clock tree stage stops on AXI4 hold buffers (no row); to be rebuilt on the routed views |
 | Own checks (`make own-checks`) | written and each seen to fail; reset and scan shift pass, flat timing and targets fail until every level is routed |
 | Whole sign-off, RTL freeze | open |
 | ECO A and ECO B | not started |
@@ -97,7 +100,7 @@ Nothing of the kit is copied into the repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: the lock, the model's self-test, design, bench, mutants and coverage at every level, the lane slice through global placement with the floorplan check, and `signoff run --early` on every level (about 20 minutes on an idle 15-core machine, 32 minutes at commit `89ce7ad` beside flow runs) |
+| `make ci` | The test command, run by `.ci/run`: the lock, the model's self-test, design, bench, mutants and coverage at every level, the lane slice through global placement with the floorplan check, and `signoff run --early` on every level (about 20 minutes on an idle 15-core machine, 39 minutes at commit `e451d4c` beside flow runs) |
 | `make bench` | The twelve top-level bench runs on the RTL |
 | `make unit` | The unit benches of the slice, control and top |
 | `make place LEVEL=lane_slice` | Synthesis, scan, floorplan, power grid and placement of one level; databases in `build/LEVEL/` |
