@@ -799,8 +799,10 @@ The outline is a rectangle of about 2.5 to 1. The only layer that the top has
 over a partition is M7, which is vertical, so every east-west net of the top
 runs in top-only area. Control is therefore a wide, short partition along the
 north edge, and every control-slice net is a short vertical hop across the
-north channel. The figures below are those of the trial placement (``runs/``)
-and are fixed at RTL freeze.
+north channel. The figures below are those of the partitions' placement and
+the top's trial floorplan (``runs/``), and are fixed at RTL freeze. The top's
+core ends at control's north edge, so each AXI4 pin stands straight above
+control's own pin and is wired to it without a buffer.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -817,13 +819,13 @@ and are fixed at RTL freeze.
      - Spans the four slices' port windows; height from the two upright
        instruction memories, one at each end
    * - Top
-     - 539.8 x 226.5 (2.38 to 1)
+     - 644.8 x 262.7 (2.45 to 1)
      - Four slices, three channels, the north channel, control and the strip
    * - Channels between slices
-     - 11.6, 11.8, 11.6
+     - 11.88, 11.88, 11.88
      - At most 12, rounded to the site grid
    * - North channel
-     - 11.9
+     - 11.88
      -
    * - South strip
      - 32.1
