@@ -800,9 +800,9 @@ over a partition is M7, which is vertical, so every east-west net of the top
 runs in top-only area. Control is therefore a wide, short partition along the
 north edge, and every control-slice net is a short vertical hop across the
 north channel. The figures below are those of the partitions' placement and
-the top's trial floorplan (``runs/``), and are fixed at RTL freeze. The top's
-core ends at control's north edge, so each AXI4 pin stands straight above
-control's own pin and is wired to it without a buffer.
+the top's trial floorplan (``runs/``), and are fixed at RTL freeze. Twelve
+rows above control hold the AXI4 pins' port and hold buffers, each pin
+straight above control's own.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -819,7 +819,7 @@ control's own pin and is wired to it without a buffer.
      - Spans the four slices' port windows; height from the two upright
        instruction memories, one at each end
    * - Top
-     - 644.8 x 262.7 (2.45 to 1)
+     - 644.8 x 266.0 (2.42 to 1)
      - Four slices, three channels, the north channel, control and the strip
    * - Channels between slices
      - 11.88, 11.88, 11.88

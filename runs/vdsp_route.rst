@@ -173,21 +173,20 @@ The grid stopped at once::
    [WARNING PDN-0178] Remaining channel (84.5120, 261.7020) - (560.2560, 262.7190) on M7 for nets: VSS
    [ERROR PDN-0179] Unable to repair all channels.
 
-The channel is the band of four rows above control. Two, three and four rows, the old strap
-offsets and the old 0.5 um halos all failed the same way. The band held only the AXI4 port
-buffers, so the core now ends at control's north edge (die 644.8 x 262.7 um, 2.45 to 1) and
-the grid builds. Each AXI4 port stands straight above control's own pin, which control
-buffers, and the top's port buffers on them are taken out again after ``buffer_ports``.
-That count (514 of 618 ports) also showed that ``buffer_ports`` passes over the constant
-outputs.
+The channel is the band of four rows above control, which holds the AXI4 pins' port
+buffers. Eight rows, the old strap offsets and the old 0.5 um halos all failed the same way,
+and so did a top without the band, once its clock tree stage needed hold buffers on the
+AXI4 inputs (below). With twelve rows (3.24 um) the grid builds. The die is then 644.8 x
+266.0 um (2.42 to 1). ``buffer_ports`` passes over constant outputs, so 514 of the 618 AXI4
+ports get a buffer.
 
 Placement then stopped in repair on a net of the reset and test branches, whose buffers are
 ``dont_touch`` (RSZ-3006). The branches' nets are now kept from repair too. The top placed at
 +69.9 ps.
 
-The clock tree stage stopped in legalization: 160 of its 600 hold buffers had no place
-(DPL-0036). All of them stand on AXI4 inputs into control (``axi_rdata[142]`` and so on) at
-the die's north edge, where no row is left. On the stand-in views control's registers are
-clocked later than the top's, so each AXI4 input needed about two hold buffers. Whether
-the routed views, whose clock tree paths carry wire, leave such misses, and where their
-buffers then go, is open.
+The clock tree stage, on the top without the band, stopped in legalization: 160 of its 600
+hold buffers had no place (DPL-0036). All of them stand on AXI4 inputs into control
+(``axi_rdata[142]`` and so on) at the die's north edge. On the stand-in views control's
+registers are clocked later than the top's, so each AXI4 input needed about two hold
+buffers. The twelve-row band now gives them room. Whether the routed views leave such misses
+is open.

@@ -84,15 +84,18 @@ for {set k 1} {$k < $slice_count} {incr k} {
 # slice 0's east edge, as in control's own floorplan.
 set control_x [block_x [expr {[lindex $slice_x 0] + $slice_width - $control_window}] $control_width R0 up]
 
-# The core runs from the strip's south edge to control's north edge. A band of four rows
-# outside the core along the south and north edges keeps the outer rails off the die edge
-# and carries the nets from the edge pins to the cells and to control's AXI4 pins.
+# The core runs from the strip's south edge to twelve rows above control, which hold the
+# AXI4 pins' port and hold buffers. With four or eight rows the grid found no VSS strap on M7
+# in that band (PDN-0179). A band of four rows outside the core along the south and north
+# edges keeps the outer rails off the die edge and carries the nets from the edge pins to
+# the cells.
 set edge_band [expr {4 * $row_height}]
+set port_rows [expr {12 * $row_height}]
 set strip_y $edge_band
 set slice_y [expr {$strip_y + $strip}]
 set control_y [expr {floor(($slice_y + $slice_height + $channel_width) / $row_height) * $row_height}]
 set north_channel [expr {$control_y - $slice_y - $slice_height}]
-set core_top [expr {$control_y + ceil($control_height / $row_height) * $row_height}]
+set core_top [expr {$control_y + ceil($control_height / $row_height) * $row_height + $port_rows}]
 set die_width [expr {[lindex $slice_x end] + $slice_width}]
 set die_height [expr {$core_top + $edge_band}]
 puts [format "floorplan: die %.3f x %.3f um (%.2f to 1), strip %.2f um, channels %s um, north channel %.2f um" \

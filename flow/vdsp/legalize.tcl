@@ -9,27 +9,9 @@ read_constraints
 check_top_constraints
 estimate_parasitics -placement
 
-# Buffer the ports, but leave the AXI4 ports as wires. Each stands straight above its pin on
-# control, which buffers it, and no row lies between the two.
+# buffer the ports
 buffer_ports
 set block [ord::get_db_block]
-set axi_buffers {}
-foreach bterm [$block getBTerms] {
-  if {![string match axi_* [$bterm getName]]} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend axi_buffers [[$iterm getInst] getName]
-    }
-  }
-}
-
-# An empty list would take every buffer out, the clock trees' too.
-if {[llength $axi_buffers] > 0} {
-  remove_buffers {*}$axi_buffers
-}
-puts "legalize: [llength $axi_buffers] AXI4 port buffers taken out"
 
 # Give the partitions' reset and test pins branches of their own, up the channels. These nets
 # also reach every register of the top, and on one shared tree the far partitions' pins come

@@ -18,18 +18,29 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # supply pins, and the M8 and M9 mesh above spreads the bumps' current. The mesh is as dense
 # as the wide-metal rules allow (straps under 2 um, 1 um apart), because each partition's
 # current enters it around one point.
-# The top's M7 pairs take the pitch and place of control's, so that north and south of
-# control each lines up with one of its own.
+# Feed the rows above control through the M7 pairs that run on from control. Their M6
+# pair stands in those rows, and the top's M7 pairs everywhere take the pitch and place of
+# control's, so that above control each continues one of control's. The offsets place each
+# pattern's first strap centre.
 set control [$block findInst u_control]
 set control_box [$control getBBox]
 set control_width [expr {double([$control_box getDX]) / $dbu}]
+set core [$block getCoreArea]
+set band_bottom [$core yMax]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] >= [$control_box yMax]} {
+    set band_bottom [expr {min($band_bottom, [[$row getBBox] yMin])}]
+  }
+}
+set band_middle [expr {($band_bottom + [$core yMax]) / 2.0 / $dbu}]
+set m6_offset [expr {fmod($band_middle - 0.192 - double([$core yMin]) / $dbu, 5.4)}]
 set m7_offset [expr {fmod(double([$control_box xMin]) / $dbu + $control_width / 2 - 0.32, 10.8)}]
 
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.92 -spacing 1.2 -pitch 6.24 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.92 -spacing 1.2 -pitch 6.24 -offset 2.0
@@ -48,8 +59,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # strap across the block, and the drop analysis feeds a block's whole current into each
 # such pin at its centre, so this pair carries the block's current and must sit right there.
 # A pair's centres are 0.64 um apart. A partition's grid ends at its north and south edges: a
-# halo there would keep the top's M5 straps off the last rows of the strip and the north
-# channel.
+# halo there would keep the top's M5 straps off the last rows of the strip, the north channel
+# and the rows above control.
 foreach cell {lane_slice control} {
   set width [expr {double([[[ord::get_db] findMaster $cell] getWidth]) / $dbu}]
   define_pdn_grid -name $cell -macro -cells $cell -orient {R0 MY} -halo {0.5 0.0 0.5 0.0} \

@@ -41,7 +41,7 @@ estimate.
 | Control utilization | 54% | 20.0% after global route, missed: its height is set by the upright instruction memories | `control_route` |
 | SLVT share of cells | at most 35% | slice 13.9%, control 7.2% after global route; top 31.4% placed on stand-in views | `lane_slice_route`, `control_route`, `vdsp_route` |
 | Clock skew at SS | | slice 57.5 ps, control 66.3 ps after the tree's repair (131.4 and 79.4 ps on global-route wires) | same runs |
-| Outline | about 2.5 to 1 | 644.8 x 262.7 um (2.45 to 1) in the top's trial floorplan on the reshaped partitions | `vdsp_route`; fixed at RTL freeze |
+| Outline | about 2.5 to 1 | 644.8 x 266.0 um (2.42 to 1) in the top's trial floorplan on the reshaped partitions | `vdsp_route`; fixed at RTL freeze |
 | Channels between partitions | at most 12 um | 11.88, 11.88, 11.88; north 11.88 | top trial floorplan |
 | Static IR drop | 0.6% a partition, 2.4% top | not measured yet | |
 | Placed cells | about 139,000 | about 222,000 (4 x 46,479 + 36,357 after global route, about 13,000 top), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
@@ -72,9 +72,10 @@ in detailed route at this commit (53 markers after 14 iterations). Control is
 at -8.6 ps after global route without overflow; its detailed route passed the
 memories' pin access, was stopped once by the machine running out of memory
 beside the slice's, and was running again at this commit. The top's stages
-were tried on stand-in views of the globally routed partitions: its grid,
-port buffering and branch repair were fixed, and its clock tree stage stops
-on hold buffers for the AXI4 inputs into control, which have no row. No level
+were tried on stand-in views of the globally routed partitions: its grid
+(twelve rows above control) and branch repair were fixed, and its clock tree
+stage needed hold buffers on the AXI4 inputs into control, which now have
+rows. No level
 has a routed database, GDS or views yet, no level has a whole sign-off run,
 and the RTL is not frozen. `signoff/pending` lists every miss.
 
@@ -85,7 +86,7 @@ and the RTL is not frozen. `signoff/pending` lists every miss.
 | Mutants and coverage | in CI; control survivor 91 open |
 | Lane slice | reshaped, placed at -6.5 ps and 44.7%, clock tree -12.4 ps, global route -17.6 ps (17 gcells over at its control port window); detailed route running |
 | Control | upright memories, placed at -26.2 ps (ideal clocks), clock tree -6.5 ps, global route -8.6 ps without overflow; detailed route running |
-| Top | trial on stand-in views: floorplan 644.8 x 262.7 um, placed at +69.9 ps, clock tree stage stops on AXI4 hold buffers (no row); to be rebuilt on the routed views |
+| Top | trial on stand-in views: floorplan 644.8 x 266.0 um, placed at +69.9 ps; its clock tree stage needed AXI4 hold buffers, now given twelve rows above control; to be rebuilt on the routed views |
 | Own checks (`make own-checks`) | written and each seen to fail; reset and scan shift pass, flat timing and targets fail until every level is routed |
 | Whole sign-off, RTL freeze | open |
 | ECO A and ECO B | not started |
