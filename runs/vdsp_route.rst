@@ -174,9 +174,9 @@ The grid stopped at once::
    [ERROR PDN-0179] Unable to repair all channels.
 
 The channel is the band of four rows above control, which holds the AXI4 pins' port
-buffers. Eight rows, the old strap offsets and the old 0.5 um halos all failed the same way,
-and so did a top without the band, once its clock tree stage needed hold buffers on the
-AXI4 inputs (below). With twelve rows (3.24 um) the grid builds. The die is then 644.8 x
+buffers. Eight rows, the old strap offsets and the old 0.5 um halos all failed the same way.
+A top without the band built its grid, but its clock tree stage then found no place for hold
+buffers on the AXI4 inputs (below). With twelve rows (3.24 um) the grid builds. The die is then 644.8 x
 266.0 um (2.42 to 1). ``buffer_ports`` passes over constant outputs, so 514 of the 618 AXI4
 ports get a buffer.
 
