@@ -209,3 +209,8 @@ and 125 um, at the control port window on the north edge, where the repair's buf
 
 The stage stopped without a database. Up to 50 such gcells are now left to the detailed
 router, and the stage was run again.
+
+Its detailed route went from 19,339 markers after the first iteration to 6,123, 5,263, 1,433
+and 1,007 after the next four (23, 20, 14, 11 and 6 minutes at eight threads), 53 after the
+14th, and stood at 6 from the 23rd on, in the router's stubborn-tile passes. It was still
+running at 33 iterations.

@@ -68,10 +68,10 @@ registers take their reset from the hold register instead of `rst_n`, which
 missed by 28 ps across the partition (commit `6daaf05`).
 
 On these floorplans the lane slice is at -17.6 ps after global route and was
-in detailed route at this commit (53 markers after 14 iterations). Control is
+in detailed route at this commit (6 markers after 32 iterations). Control is
 at -8.6 ps after global route without overflow; its detailed route passed the
 memories' pin access, was stopped once by the machine running out of memory
-beside the slice's, and was running again at this commit. The top's stages
+beside the slice's, and was in its second iteration again at this commit. The top's stages
 were tried on stand-in views of the globally routed partitions: its grid
 (twelve rows above control) and branch repair were fixed, and its clock tree
 stage needed hold buffers on the AXI4 inputs into control, which now have
@@ -84,7 +84,7 @@ and the RTL is not frozen. `signoff/pending` lists every miss.
 | Specification, interface, review table | written; DR-14 to DR-19 found after the first review |
 | RTL and bench | complete; partition inputs registered before every enable; ring registers reset from the hold register; not frozen |
 | Mutants and coverage | in CI; control survivor 91 open |
-| Lane slice | reshaped, placed at -6.5 ps and 44.7%, clock tree -12.4 ps, global route -17.6 ps (17 gcells over at its control port window); detailed route running |
+| Lane slice | reshaped, placed at -6.5 ps and 44.7%, clock tree -12.4 ps, global route -17.6 ps (17 gcells over at its control port window); detailed route running (6 markers after 32 iterations) |
 | Control | upright memories, placed at -26.2 ps (ideal clocks), clock tree -6.5 ps, global route -8.6 ps without overflow; detailed route running |
 | Top | trial on stand-in views: floorplan 644.8 x 266.0 um, placed at +69.9 ps; its clock tree stage needed AXI4 hold buffers, now given twelve rows above control; to be rebuilt on the routed views |
 | Own checks (`make own-checks`) | written and each seen to fail; reset and scan shift pass, flat timing and targets fail until every level is routed |
