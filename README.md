@@ -71,13 +71,13 @@ On these floorplans the lane slice is at -17.6 ps after global route and was
 in detailed route at this commit (6 markers after 32 iterations). Control is
 at -8.6 ps after global route without overflow; its detailed route passed the
 memories' pin access, was stopped once by the machine running out of memory
-beside the slice's, and was in its second iteration again at this commit. The top's stages
-were tried on stand-in views of the globally routed partitions: its grid
-(twelve rows above control) and branch repair were fixed, and its clock tree
-stage needed hold buffers on the AXI4 inputs into control, which now have
-rows. No level
-has a routed database, GDS or views yet, no level has a whole sign-off run,
-and the RTL is not frozen. `signoff/pending` lists every miss.
+beside the slice's, and was in its second iteration again at this commit. The
+top's stages were tried on stand-in views of the globally routed partitions:
+its grid (twelve rows above control) and branch repair were fixed, and its
+clock tree stage needed hold buffers on the AXI4 inputs into control, which
+now have rows. No level has a routed database, GDS or views yet, no level has
+a whole sign-off run, and the RTL is not frozen. `signoff/pending` lists every
+miss.
 
 | Item | State |
 |---|---|
