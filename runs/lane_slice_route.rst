@@ -213,5 +213,5 @@ router, and the stage was run again.
 Its detailed route went from 19,339 markers after the first iteration to 6,123, 5,263, 1,433
 and 1,007 after the next four (23, 20, 14, 11 and 6 minutes at eight threads), 53 after the
 14th, and stood at 6 from the 23rd to the 38th, in the router's stubborn-tile passes (up to 5
-minutes each beside control's detailed route), when the session's stop ended it. The stage
+minutes each beside control's detailed route), when the run was stopped. The stage
 must be run again from its global route, and the six markers likely need a fix of their own.
