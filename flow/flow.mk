@@ -90,7 +90,7 @@ $(BUILD)/5_4_repair.key: FORCE $(BUILD)/5_3_drt.key | $(LOGS) $(BUILD)/reports
 	  flow/common/routing.tcl flow/common/tree.tcl flow/common/report.tcl flow/$(LEVEL)/clock.tcl \
 	  flow/$(LEVEL)/route.tcl $(SESSION) $(CONSTRAINTS)
 $(BUILD)/6_final.key: FORCE $(BUILD)/5_4_repair.key | $(LOGS) $(BUILD)/reports
-	@$(KEY) $@ $(BUILD)/5_4_repair.key flow/common/finish.tcl flow/common/extract.tcl flow/common/tree.tcl \
+	@$(KEY) $@ $(BUILD)/5_4_repair.key flow/common/finish.tcl flow/common/netlist.tcl flow/common/extract.tcl flow/common/tree.tcl \
 	  flow/common/report.tcl flow/$(LEVEL)/clock.tcl $(SESSION) $(CONSTRAINTS)
 $(BUILD)/6_gds.key: FORCE $(BUILD)/6_final.key | $(LOGS)
 	@$(KEY) $@ $(BUILD)/6_final.key flow/common/gds.py

@@ -31,7 +31,7 @@ define partition_views
 build/$(1)/views/views.key: FORCE
 	@mkdir -p build/$(1)/views
 	@$(if $(filter yes,$(BUILD_PARTITIONS)),$(MAKE) --no-print-directory LEVEL=$(1) final)
-	@$(KEY) $$@ build/$(1)/6_final.odb build/$(1)/6_final.spef flow/common/views.tcl flow/common/kit.tcl \
+	@$(KEY) $$@ build/$(1)/6_final.odb build/$(1)/6_final.spef flow/common/views.tcl flow/common/netlist.tcl flow/common/kit.tcl \
 	  flow/common/open.tcl flow/$(1)/setup.tcl constraints/budgets.tcl
 build/$(1)/views/$(1).lef: build/$(1)/views/views.key
 	@$(RUN) build/$(1)/views/lef.log -- env LEVEL=$(1) VIEW=lef \

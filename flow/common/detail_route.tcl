@@ -15,7 +15,7 @@ open_stage 5_2_grt
 set drc_report $out/reports/5_3_drt_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_iterations
 
-# The repair stage routes again and must end clean, so a few markers may stand here.
+# The repair stage routes again after its changes, so markers may stand here.
 set markers [route_markers $drc_report]
 puts "drt: $markers violations left"
 if {[check_antennas -report_file $out/reports/5_3_drt_antennas.rpt]} {

@@ -6,6 +6,7 @@ source flow/common/checks.tcl
 source flow/common/report.tcl
 source flow/common/tree.tcl
 source flow/common/extract.tcl
+source flow/common/netlist.tcl
 source flow/$level/clock.tcl
 open_stage 5_4_repair
 
@@ -19,7 +20,7 @@ check_supplies {VDD VSS}
 # write the database, its DEF for the GDS stream, and the netlist
 save_stage 6_final
 write_def $out/6_final.def
-write_verilog -remove_cells [find_physical_only_masters] $out/6_final.v
+write_verilog -remove_cells [physical_only_masters] $out/6_final.v
 
 # report on extracted parasitics
 set ::clock_tree_built 1

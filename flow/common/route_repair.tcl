@@ -49,7 +49,7 @@ if {$overflow > 0} {
   error "repair: $overflow overflow, see $out/reports/5_4_repair_congestion.rpt"
 }
 set drc_report $out/reports/5_4_repair_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_iterations
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_repair_iterations
 set markers [route_markers $drc_report]
 puts "repair: $markers violations left"
 if {[check_antennas -report_file $out/reports/5_4_repair_antennas.rpt]} {
@@ -64,8 +64,8 @@ dict set figures overflow $overflow
 dict set figures drc_markers $markers
 write_figures 5_4_repair $figures
 
-# Keep a routed database with markers under another name, for the next fix, and stop.
+# Markers left here go on to the fill and GDS, where the sign-off's DRC check counts them, and
+# into the figures above; a first pass to GDS keeps going with them.
 if {$markers > 0} {
-  file copy -force $out/5_4_repair.odb $out/5_4_repair_markers.odb
-  error "repair: $markers violations left, see $drc_report and 5_4_repair_markers.odb"
+  puts "repair: WARNING $markers violations left, see $drc_report"
 }

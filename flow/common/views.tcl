@@ -10,6 +10,7 @@ if {$view eq "lef"} {
   set stage_corners [list $view]
 }
 source flow/common/open.tcl
+source flow/common/netlist.tcl
 open_stage 6_final
 set views $out/views
 file mkdir $views
@@ -18,15 +19,7 @@ file mkdir $views
 # crosses it on M7 only. The netlist goes with the abstract.
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
-  set physical_only {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[sta::find_liberty_cell [$master getName]] eq "NULL"} {
-        lappend physical_only [$master getName]
-      }
-    }
-  }
-  write_verilog -remove_cells $physical_only $views/$level.v
+  write_verilog -remove_cells [physical_only_masters] $views/$level.v
   puts "views: $views/$level.lef, $views/$level.v"
   exit
 }

@@ -14,5 +14,9 @@ set route_setup_margin 30
 # the block's own margin, and the repair on the extracted routes takes the rest.
 set route_hold_margin 6
 
-# the detailed router's default search, whose last passes clear the final few markers
-set route_iterations 64
+# The lane slice's detailed route reached its last few markers by its 27th iteration and only
+# repeated its stubborn tiles after that, at 5 to 14 minutes each, so control's first route also
+# stops after 32 iterations, and the route after the repair, which starts from routed wires,
+# after 12.
+set route_iterations 32
+set route_repair_iterations 12

@@ -14,5 +14,9 @@ set route_setup_margin 30
 # routes takes the rest.
 set route_hold_margin 6
 
-# the detailed router's default search, whose last passes clear the final few markers
-set route_iterations 64
+# On the fourth pass the slice's detailed route fell to 8 markers by its 21st iteration and to 6
+# by its 27th, and stayed at 6 through its 38th; the passes after that only repeat the stubborn
+# tiles at 5 to 14 minutes each. The first route stops after 32 iterations, and the route after
+# the repair, which starts from routed wires, after 12.
+set route_iterations 32
+set route_repair_iterations 12
