@@ -44,6 +44,7 @@ check_supplies {VDD VSS}
 # Take the wires off every net whose pins changed or moved, and route those nets again.
 set touched [unroute_touched $before]
 puts "repair: $touched nets to route again"
+incr touched [unroute_marker_nets $out/reports/5_3_drt_drc.rpt]
 set overflow [route_overflow -end_incremental -congestion_report_file $out/reports/5_4_repair_congestion.rpt]
 if {$overflow > 0} {
   error "repair: $overflow overflow, see $out/reports/5_4_repair_congestion.rpt"
