@@ -1,6 +1,7 @@
 # Scan shift simulation
 
 import argparse
+import gzip
 import os
 import random
 import re
@@ -353,10 +354,14 @@ def cell_models(work):
             if not found:
                 raise Failure(f"no {group} {vt} typical Liberty in {kit}")
             target = lib_dir / found[0].name.removesuffix(".gz")
-            if found[0].suffix == ".gz":
-                subprocess.run(f"gunzip -c {found[0]} > {target}", shell=True, check=True)
-            else:
-                shutil.copy(found[0], target)
+            try:
+                if found[0].suffix == ".gz":
+                    with gzip.open(found[0]) as packed, open(target, "wb") as plain:
+                        shutil.copyfileobj(packed, plain)
+                else:
+                    shutil.copy(found[0], target)
+            except (OSError, EOFError) as error:
+                raise Failure(f"can't read {found[0]}: {error}")
             libs.append(target)
     script = work / "cells.ys"
     script.write_text("".join(f"read_liberty -ignore_miss_func {lib}\n" for lib in libs)
@@ -579,7 +584,8 @@ def main():
     say(f"{args.level}: {width - failed} of {width} chains shift {span} bits through at their traced length, "
         f"{time.time() - started:.0f} s")
     if failed or problems:
-        raise Failure(f"{failed} of {width} chains of {args.level} fail")
+        raise Failure(f"{failed} of {width} chains of {args.level} fail the shift, and the trace found "
+                      f"{len(problems)} {'fault' if len(problems) == 1 else 'faults'} (listed above)")
 
 if __name__ == "__main__":
     try:

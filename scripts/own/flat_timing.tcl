@@ -22,6 +22,14 @@ link_design $top
 set partitions [lsort -unique [lmap {path spef} $spefs {if {$path eq ""} continue; set path}]]
 puts "flat_timing: $top linked, [llength [get_cells -hierarchical *]] instances"
 
+# OpenSTA links a missing module as an empty black box with a warning, so that the partition's
+# paths would drop out of the run unseen. Each partition instance must hold cells.
+foreach instance $partitions {
+  if {![llength [get_cells -quiet $instance/*]]} {
+    fail "$instance holds no cells, its netlist is missing and it was linked as a black box"
+  }
+}
+
 # The mode's SDC sets the loads of the top's output ports, which OpenSTA times wrongly when they
 # come after the SPEF, and a second read of a SPEF with -path adds to the first. So the SDC goes
 # first and each SPEF is read once. The SDC then picks the register nearest the mean clock

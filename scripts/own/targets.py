@@ -11,7 +11,7 @@ from pathlib import Path
 import odb
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
-from check_floorplan import CHANNEL_UM, SLVT_LIMIT, UTILIZATION_PCT, microns  # noqa: E402
+from check_floorplan import CHANNEL_UM, SLVT_LIMIT, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT, microns  # noqa: E402
 
 # The outline is fixed at RTL freeze. The specification asks for about 2.5 to 1 without a
 # tolerance and gives the frozen sizes to 0.1 um, so each level is held to those to 0.05 um.
@@ -59,8 +59,12 @@ def check_utilization(level, block):
     used = sum(area_um2(block, i.getMaster()) for i in block.getInsts()
                if i.getMaster().getType() != "CORE_SPACER")
     share = 100.0 * used / (microns(block, core.dx()) * microns(block, core.dy()))
-    limit = UTILIZATION_PCT[level]
-    check(share <= limit, f"{level} utilization {share:.2f}% (cells, taps and SRAMs over the core), at most {limit}%")
+    # A core far larger than planned misses the target as well, so the share may lie under the
+    # target by the floorplan check's tolerance and no more.
+    target = UTILIZATION_PCT[level]
+    check(target - UTILIZATION_TOLERANCE_PCT <= share <= target,
+          f"{level} utilization {share:.2f}% (cells, taps and SRAMs over the core), "
+          f"{target - UTILIZATION_TOLERANCE_PCT} to {target}%")
 
 
 def check_slvt(level, block):
@@ -101,14 +105,33 @@ def check_port_clocks(paths):
         if not Path(path).is_file():
             check(False, f"port register clock arrivals: {path} is missing (run the flat timing with propagated clocks)")
             continue
+        # parse every line, failing on one that does not parse
         arrivals = {}
+        unparsed = []
         with open(path) as stream:
-            for row in csv.DictReader(stream, delimiter="\t"):
-                arrivals.setdefault(row["level"], []).append(float(row["arrival_ps"]))
+            reader = csv.reader(stream, delimiter="\t")
+            header = next(reader, None)
+            if header != ["level", "register", "arrival_ps"]:
+                check(False, f"{path}: header {header}, expected level, register and arrival_ps")
+                continue
+            for row in reader:
+                try:
+                    level, _, arrival = row
+                    arrivals.setdefault(level, []).append(float(arrival))
+                except ValueError:
+                    unparsed.append(f"line {reader.line_num}: {row}")
+        if unparsed:
+            check(False, f"{path}: {len(unparsed)} lines not understood, e.g. {unparsed[0]}")
+            continue
         top = arrivals.pop("vdsp", [])
         if not top or not arrivals or not any(top):
             check(False, f"{path}: no measured clock arrivals, the clocks were ideal or the file is empty")
             continue
+
+        # every partition instance must have port registers in the file
+        for instance in SLICES + ["u_control"]:
+            if instance not in arrivals:
+                check(False, f"{path}: no port register of {instance}")
         mean = statistics.mean(top)
         print(f"targets: {path}: the top's {len(top)} registers at {mean:.1f} ps on average", flush=True)
         for instance in sorted(arrivals):
@@ -126,7 +149,11 @@ def rail_drops(report):
     if not Path(report).is_file():
         check(False, f"{report} is missing")
         return None
-    checks = json.loads(Path(report).read_text()).get("checks", {})
+    try:
+        checks = json.loads(Path(report).read_text()).get("checks", {})
+    except ValueError as error:
+        check(False, f"{report} is not readable JSON ({error})")
+        return None
     items = {item["name"]: item for item in checks.get("ir", {}).get("items", [])}
     for rail in RAILS:
         item = items.get(f"drop/{rail}")

@@ -1,0 +1,363 @@
+Own checks on placed and faulty inputs
+======================================
+
+The project's own checks (``make own-checks``) cover what ``signoff`` does not measure: a
+four-state reset simulation of the RTL in Icarus (``scripts/own/reset_x.py``), a scan shift
+simulation through every chain of each level (``scripts/scan_shift.py``), flat timing of the
+whole hierarchy in OpenSTA at every corner and mode (``scripts/own/flat_timing.py``) and the
+targets across the levels (``scripts/own/targets.py``). In run own_checks each of them was run
+once on the placed databases and then on planted faults. Every fault was planted in a scratch copy
+under ``build/own_faults``, never in a committed file or in a level's build folder, and every
+check was seen to fail on it.
+
+Placed databases
+----------------
+
+The inputs were ``4_3_place.odb`` of the reshaped lane slice (152.3 x 125.8 um), of control
+with upright memories (460.5 x 90.7 um) and of the top on its floorplan with twelve rows above
+control (644.8 x 266.0 um), placed on stand-in views of the globally routed partitions. You get the same run with::
+
+   make own-views OWN_INPUT=placed
+   make own-flat OWN_INPUT=placed OWN_JOBS=1
+   make own-targets OWN_INPUT=placed
+   make own-reset-x
+   make own-scan-shift
+
+Placed inputs have ideal clocks and wires estimated by ``set_wire_rc``, so every slack below is
+an estimate and no clock arrival is measured.
+
+.. list-table:: Own checks on the placed databases (run own_checks)
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - ``reset_x.py``
+     - pass
+     - 2,464 samples after the resets, none unknown, one ring answer
+   * - ``scan_shift.py``, lane slice
+     - pass
+     - 8 chains, 4,311 scan flops, 62 lockup latches, 609 bits shifted
+   * - ``scan_shift.py``, control
+     - pass
+     - 8 chains, 5,280 scan flops, 60 lockup latches, 724 bits shifted
+   * - ``scan_shift.py``, top
+     - pass
+     - 44 chains through the partitions, 1,183 scan flops of its own, 14 reset and crossing
+       synchronizer flops outside scan
+   * - ``flat_timing.py``, func at SS
+     - fail
+     - setup -145.4 ps across the boundary (``scan_en`` into the scan enables of
+       ``u_slice0``), hold +15.0 ps
+   * - ``flat_timing.py``, other five runs
+     - pass
+     - worst setup +73.2 ps (func at TT), worst hold +2.5 ps (func at FF)
+   * - ``targets.py``
+     - fail
+     - see below
+
+The targets that ``targets.py`` measured on the placed databases are these.
+
+.. list-table:: Targets on the placed databases (run own_checks)
+   :header-rows: 1
+
+   * - Target
+     - Measured
+     - Result
+   * - Lane slice utilization, 44% to 47%
+     - 44.72%
+     - pass
+   * - Control utilization, 51% to 54%
+     - 18.44%
+     - fail
+   * - SLVT share, at most 35%
+     - 11.0% slice, 8.3% control, 30.2% top
+     - pass
+   * - Channels, at most 12 um
+     - 11.88 um, all four
+     - pass
+   * - Frozen outlines
+     - slice 152.28 x 125.82, control 460.51 x 90.72, top 644.76 x 265.95 um
+     - fail, all three
+   * - Skew at port registers
+     - no ``port_clocks.tsv``, clocks are ideal
+     - fail
+   * - Static drop per rail
+     - no sign-off report of any level
+     - fail
+
+The flat timing failure is real. The path runs from ``scan_en`` through the top's partition
+buffers and the slice's own buffer tree to the scan enables in ``u_slice0``, and misses its
+1,176 ps budget::
+
+   1   1.2   13.7    4.2    4.2 v scan_en (in)
+   ...
+   17 37.7   39.2  120.5  511.7 v u_slice0/input12081/Y (BUFx10_ASAP7_75t_SL)
+   ...
+   49 58.2   40.1   48.6 1237.7 v u_slice0/load_slew13438/Y (BUFx24_ASAP7_75t_SL)
+             76.8   22.1 1259.8 v u_slice0/load_data[32]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)
+                         -145.4   slack (VIOLATED)
+
+A first pass on the top's earlier placed database (644.76 x 262.71 um, before the rows above
+control) gave -166.9 ps on the same path.
+
+Planted faults
+--------------
+
+Flat timing faults that reach sta were run in func mode at TT, and scan faults on the lane
+slice's own netlist, which ``scan_shift.py`` writes from its database. The port
+clock files and sign-off reports for ``targets.py`` were written by hand in the formats that
+``flat_timing.tcl`` and ``signoff`` write, because the placed inputs have neither. With the hand
+files and a top database set to its frozen outline, every target passes except the two that
+fail for real (control utilization and the partitions' outlines), so each fault below shows as
+one new failure.
+
+.. list-table:: Faults and what stopped them
+   :header-rows: 1
+
+   * - Fault
+     - Input
+     - Check
+     - Result
+   * - ``axi_awvalid`` left out of the power-on clear in ``control_store.sv``
+     - RTL copy
+     - ``reset_x.py``
+     - failed, exit 1
+   * - ``rtl/top`` missing
+     - RTL copy
+     - ``reset_x.py``
+     - failed, exit 1
+   * - ``iverilog`` not on the path
+     - RTL
+     - ``reset_x.py``
+     - failed, exit 1
+   * - a ``vvp`` that exits 0 and prints nothing
+     - RTL
+     - ``reset_x.py``
+     - failed, exit 1
+   * - SI of ``rot_out_data[22]`` tied low, breaking chain 0
+     - lane slice netlist copy
+     - ``scan_shift.py``
+     - failed, exit 1
+   * - SI of ``rot_out_data[22]`` and ``rot_out_data[23]`` exchanged, so one flop reads its own
+       output
+     - lane slice netlist copy
+     - ``scan_shift.py``
+     - failed, exit 1
+   * - SE of ``rot_out_data[23]`` tied low, chain intact
+     - lane slice netlist copy
+     - ``scan_shift.py``, simulation
+     - failed, exit 1
+   * - database missing
+     - ``--db`` path
+     - ``scan_shift.py``
+     - failed, exit 1
+   * - ``verilator`` not on the path
+     - lane slice netlist
+     - ``scan_shift.py``
+     - failed, exit 1
+   * - ``gunzip`` not on the path
+     - kit
+     - ``scan_shift.py``
+     - Python traceback, exit 1, then fixed
+   * - one typical Liberty cut to 20 kB
+     - kit copy
+     - ``scan_shift.py``
+     - failed, exit 1
+   * - control SPEF missing
+     - SPEF path
+     - ``flat_timing.py``
+     - failed, exit 1
+   * - 61 net sections taken out of the control SPEF
+     - SPEF copy
+     - ``flat_timing.py``
+     - failed, exit 1
+   * - control SPEF cut in the middle of a net section
+     - SPEF copy
+     - ``flat_timing.py``
+     - failed, exit 1
+   * - FF corner missing from the kit
+     - kit copy, func at FF
+     - ``flat_timing.py``
+     - failed, exit 1
+   * - lane slice netlist left out, so OpenSTA links the four slices as black boxes
+     - netlist list
+     - ``flat_timing.py``
+     - failed only through unannotated top drivers, then fixed
+   * - ``u_slice1`` moved 5 um east
+     - top database copy
+     - channels
+     - failed, exit 1
+   * - top die 0.1 um wider than its frozen 539.8 x 226.5 um
+     - top database copy
+     - outline
+     - failed, exit 1
+   * - control core cut to a third of its height
+     - control database copy
+     - utilization
+     - failed, exit 1
+   * - lane slice die and core a fifth larger each way
+     - slice database copy
+     - utilization
+     - passed, then fixed
+   * - half of control's LVT cells turned SLVT
+     - control database copy
+     - SLVT share
+     - failed, exit 1
+   * - control database missing
+     - database path
+     - ``targets.py``
+     - failed, exit 1
+   * - control database cut to 10 MB
+     - database copy
+     - ``targets.py``
+     - OpenROAD aborted, exit 134
+   * - one line without its arrival
+     - port clock file
+     - skew at port registers
+     - Python traceback, exit 1, then fixed
+   * - one arrival ``n/a``
+     - port clock file
+     - skew at port registers
+     - Python traceback, exit 1, then fixed
+   * - column ``arrival_ps`` renamed
+     - port clock file
+     - skew at port registers
+     - Python traceback, exit 1, then fixed
+   * - every ``u_slice3`` line left out
+     - port clock file
+     - skew at port registers
+     - passed, then fixed
+   * - ``u_slice1`` 80 ps late
+     - port clock file
+     - skew at port registers
+     - failed, exit 1
+   * - header only
+     - port clock file
+     - skew at port registers
+     - failed, exit 1
+   * - lane slice VDD drop 1.6% with the top's 1.5%
+     - sign-off reports
+     - static drop
+     - failed, exit 1
+   * - control report cut in half
+     - sign-off reports
+     - static drop
+     - Python traceback, exit 1, then fixed
+   * - no ``ir`` check in the top's report
+     - sign-off reports
+     - static drop
+     - failed, exit 1
+   * - lane slice report missing
+     - sign-off reports
+     - static drop
+     - failed, exit 1
+
+The tools' own lines::
+
+   reset_x: 98.784 ns: axi_awvalid is unknown
+   reset_x: FAIL, 1074 of 2464 samples unknown, 1 ring answers
+   reset_x: FAIL: the simulation did not pass, see the lines above
+
+   reset_x: FAIL: iverilog did not start: [Errno 2] No such file or directory: 'iverilog'
+
+   scan_shift: FAIL: lane_slice chain from scan_in[0]: after 79 flops it reaches nothing
+   scan_shift: FAIL: lane_slice: 459 scan flops are on no chain, e.g. \fma_b[0]$_DFFE_PP_
+
+   scan_shift: FAIL: lane_slice: 1 scan flops are on no chain, e.g. \rot_out_data[22]$_DFFE_PP_
+
+   chain  flops latches inverted  result
+       0    538      14       no  291 of 609 bits wrong, output fits no delay
+
+   scan_shift: FAIL: verilator is not installed
+   scan_shift: FAIL: can't read .../asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz: Compressed file
+     ended before the end-of-stream marker was reached
+
+   flat_timing: FAIL: 61 loaded drivers have no parasitics, e.g. u_control/_23108_/Y ...
+   Error: 1670 build/own_faults/flat/control_truncated.spef line 305334, syntax error
+   flat_timing: FAIL: sta stopped early (exit 1), see build/own_faults/flat/truncated/sta.log
+   flat_timing: FAIL: no AO LVT Liberty at FF in build/own_faults/flat/kit_no_ff
+   flat_timing: FAIL: u_slice0 holds no cells, its netlist is missing and it was linked as a black box
+
+   targets: FAIL: channel u_slice0 to u_slice1 16.880 um, at most 12.0
+   targets: FAIL: vdsp outline 539.900 x 226.500 um (2.384 to 1), frozen at 539.8 x 226.5 um (2.383 to 1)
+   targets: FAIL: control utilization 55.31% (cells, taps and SRAMs over the core), 51.0 to 54.0%
+   targets: FAIL: lane_slice utilization 30.97% (cells, taps and SRAMs over the core), 44.0 to 47.0%
+   targets: FAIL: control SLVT 15982 of 29588 cells (54.0%), at most 35%
+   what():  odb file build/own_faults/targets/db/control_truncated.odb is invalid
+   targets: FAIL: .../bad_line/SS.tsv: 1 lines not understood, e.g. line 101: ['u_slice1', 'u_slice1/port_reg_29/CLK']
+   targets: FAIL: .../no_slice3/SS.tsv: no port register of u_slice3
+   targets: FAIL: u_slice1: 30 port registers at 170.8 to 195.0 ps (mean insertion 182.0 ps),
+     94.7 ps from the top's mean, at most 58.8
+   targets: FAIL: VDD drop lane_slice 1.600% plus top 1.500% = 3.100%, at most 3.0%
+   targets: FAIL: .../truncated/control/report.json is not readable JSON (Unterminated string ...)
+
+Cause and fix
+-------------
+
+``targets.py`` held utilization only to an upper bound, so a partition with a core far larger
+than planned passed (30.97% in the widened slice). It also passed the real control at 18.44%,
+which ``signoff/pending`` already lists as a miss. Utilization must now lie between the target
+and the target less the floorplan check's tolerance of 3 points. The upper bound is unchanged.
+
+``targets.py`` read the port clock files with ``csv.DictReader`` and judged only the instances
+it found. A short or unreadable line ended in a Python traceback, and a file without any line of
+one partition passed. Every line is now parsed with its line number in the message, the header
+is compared, and every slice and control must have port registers in each file. A sign-off
+report that is not valid JSON also gave a traceback and now fails with the file's name.
+
+``flat_timing.tcl`` went on when a partition's netlist was missing, because OpenSTA links a
+missing module as an empty black box with a warning (``Warning 198 ... module lane_slice not
+found. Creating black box for u_slice0``). The run failed only because the top's drivers into
+the black boxes had no parasitics, and the slices' paths dropped out unseen (54,533 instances
+linked instead of 232,949). Each partition instance named with ``--spef`` must now hold cells.
+
+``scan_shift.py`` unpacked the kit's Liberty with ``gunzip`` through a shell, so a missing
+``gunzip`` or a damaged file gave a traceback. It now unpacks with Python's ``gzip`` and fails
+with the file's name. Its last line also said ``0 of 8 chains of lane_slice fail`` when only the
+trace had found a fault. It now counts both.
+
+.. list-table:: Before and after the changes
+   :header-rows: 1
+
+   * - Fault
+     - Before
+     - After
+   * - lane slice core a fifth larger
+     - pass, 30.97% at most 47.0%
+     - fail, 30.97% against 44.0 to 47.0%
+   * - control on its placed database
+     - pass, 18.44% at most 54.0%
+     - fail, 18.44% against 51.0 to 54.0%
+   * - port clock line without its arrival
+     - ``TypeError`` traceback, exit 1
+     - fail, line 101 not understood
+   * - ``u_slice3`` missing from a port clock file
+     - pass
+     - fail, no port register of ``u_slice3``
+   * - sign-off report cut in half
+     - ``JSONDecodeError`` traceback, exit 1
+     - fail, not readable JSON
+   * - lane slice netlist left out
+     - fail on 1,344 unannotated drivers only
+     - fail, each slice named as a black box
+   * - damaged or unpackable Liberty
+     - ``CalledProcessError`` traceback, exit 1
+     - fail, the file named
+   * - SI of two flops exchanged
+     - fail, ``0 of 8 chains of lane_slice fail``
+     - fail, the trace's faults counted
+
+Flat timing (func at TT) and the lane slice scan shift were run again on good inputs after the changes,
+with the same results as before.
+
+What was not run
+----------------
+
+The routed and final inputs (``OWN_INPUT=routed`` and ``final``) were not run, because no
+level has a ``6_final.odb`` or a sign-off run yet. For the same reason the skew and static
+drop targets were tried only on the hand-written files. The time-outs (900 s for the reset
+simulation, 3,600 s for sta and the scan tools) were not waited out. Scan faults were planted
+at the lane slice only, since a top-level run takes about seven minutes and its chains pass
+through the same code. A consistent reordering of two flops within a chain is not a fault for
+the shift check, because the chain order is taken from the netlist itself, so it was not tried.

@@ -87,7 +87,7 @@ miss.
 | Lane slice | reshaped, placed at -6.5 ps and 44.7%, clock tree -12.4 ps, global route -17.6 ps (17 gcells over at its control port window); detailed route running (6 markers after 32 iterations) |
 | Control | upright memories, placed at -26.2 ps (ideal clocks), clock tree -6.5 ps, global route -8.6 ps without overflow; detailed route running |
 | Top | trial on stand-in views: floorplan 644.8 x 266.0 um, placed at +69.9 ps; its clock tree stage needed AXI4 hold buffers, now given twelve rows above control; to be rebuilt on the routed views |
-| Own checks (`make own-checks`) | written and each seen to fail; reset and scan shift pass, flat timing and targets fail until every level is routed |
+| Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); reset and scan shift pass, flat timing and targets fail until every level is routed |
 | Whole sign-off, RTL freeze | open |
 | ECO A and ECO B | not started |
 
