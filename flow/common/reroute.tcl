@@ -1,6 +1,6 @@
 # Rerouting after a repair on routed wires
 
-# Return each signal net's pins and their places, to find the nets that a repair touches.
+# Return each signal net's pins, their cells and places, to find the nets that a repair touches.
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -10,7 +10,7 @@ proc net_pins {} {
     set terms {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
     }
     dict set pins [$net getName] [lsort $terms]
   }
@@ -66,4 +66,87 @@ proc unroute_marker_nets {report} {
   }
   puts "reroute: [llength $names] nets of $markers markers to route again: [lrange $names 0 19]"
   return [llength $names]
+}
+
+# Return each core cell's master, place and orientation, to find the cells that a repair adds,
+# resizes or moves.
+proc placed_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isCore]} {
+      dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $cells
+}
+
+# Lock every placed cell that keeps its master, so that legalization moves only the new and
+# resized cells, and return the locked cells for unlock_cells.
+proc lock_unchanged {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock_cells {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Take the wires off every net of the cells that abut a new, resized or moved cell in its row.
+# A new neighbour can take a pin's only access point, and the router then stops on the old
+# wire (DRT-1231, seen on scan-enable pins next to hold buffers), so those nets are routed
+# again with the rest.
+proc unroute_neighbours {before} {
+  set block [ord::get_db_block]
+  set gap [ord::microns_to_dbu 0.5]
+  set after [placed_cells]
+
+  # cells by row
+  set rows {}
+  dict for {name cell} $after {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+
+  # neighbours of the new, resized and moved cells within the gap, in the same row
+  set changed 0
+  set nets {}
+  dict for {name cell} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $cell} {
+      continue
+    }
+    incr changed
+    set box [[$block findInst $name] getBBox]
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x_min x_max neighbour
+      if {$x_max >= [$box xMin] - $gap && $x_min <= [$box xMax] + $gap} {
+        foreach iterm [$neighbour getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  set unrouted 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  puts "reroute: $changed new, resized or moved cells, wires taken off $unrouted nets of them and their row neighbours"
+  return $unrouted
 }

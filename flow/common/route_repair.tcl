@@ -29,21 +29,28 @@ foreach corner $stage_corners {
 }
 
 set before [net_pins]
+set cells_before [placed_cells]
 
-# Repair setup at SS by sizing, Vt and pin swaps and cloning, then hold at FF, and legalize
-# the new cells. Setup buffering is left out: on a routed block it builds its trees from the
-# global routes, which the detailed wires have replaced, and stops (RSZ-0074). Outside the
+# Repair setup at SS by Vt swaps, sizing and pin swaps only, then hold at FF, and legalize the
+# new cells. Every other move builds its trees from the global routes, which the detailed
+# wires have replaced, and stops (RSZ-0074 on control, with buffering skipped). Outside the
 # router's incremental mode, any pin swap crashes in the router's net callback.
-repair_timing -setup -repair_tns 100 -skip_buffering
+repair_timing -setup -repair_tns 100 -sequence "vt_swap,sizeup,swap"
 repair_timing -hold -hold_margin $hold_margin
+
+# Legalize the new and resized cells only.
+set locked [lock_unchanged $cells_before]
 detailed_placement
+unlock_cells $locked
 check_placement -verbose
 global_connect
 check_supplies {VDD VSS}
 
-# Take the wires off every net whose pins changed or moved, and route those nets again.
+# Take the wires off every net whose pins changed or moved, and off the nets beside them, and
+# route those nets again.
+set neighbours [unroute_neighbours $cells_before]
 set touched [unroute_touched $before]
-puts "repair: $touched nets to route again"
+puts "repair: $touched nets to route again, and $neighbours nets beside them"
 incr touched [unroute_marker_nets $out/reports/5_3_drt_drc.rpt]
 set overflow [route_overflow -end_incremental -congestion_report_file $out/reports/5_4_repair_congestion.rpt]
 if {$overflow > 0} {
