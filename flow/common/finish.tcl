@@ -11,8 +11,13 @@ source flow/$level/clock.tcl
 open_stage 5_4_repair
 
 # Fill every free site after routing. The filler cells carry only the rails on M1, which the
-# routed wires already keep clear of. Decap cells would not: they have M1 inside the row.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# routed wires already keep clear of. Decap cells would not: they have M1 inside the row. Each
+# threshold flavour has its own fillers, which continue its implant beside its cells.
+set fillers {}
+foreach flavour {L SL R} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies {VDD VSS}
