@@ -110,7 +110,7 @@ $(TOP_BUILD)/5_4_repair.key: FORCE $(TOP_BUILD)/5_3_drt.key
 	@$(KEY) $@ $(TOP_BUILD)/5_3_drt.key flow/vdsp/route_repair.tcl flow/common/reroute.tcl flow/vdsp/clocks.tcl flow/common/routing.tcl \
 	  flow/common/report.tcl flow/common/extract.tcl $(TOP_SESSION) $(TOP_CONSTRAINTS) $(TOP_LIBS)
 $(TOP_BUILD)/6_final.key: FORCE $(TOP_BUILD)/5_4_repair.key
-	@$(KEY) $@ $(TOP_BUILD)/5_4_repair.key flow/vdsp/final.tcl flow/vdsp/clocks.tcl flow/common/routing.tcl \
+	@$(KEY) $@ $(TOP_BUILD)/5_4_repair.key flow/vdsp/final.tcl flow/common/netlist.tcl flow/vdsp/clocks.tcl flow/common/routing.tcl \
 	  flow/common/report.tcl flow/common/extract.tcl scripts/bump_sources.py $(TOP_SESSION) $(TOP_CONSTRAINTS) \
 	  $(TOP_LIBS)
 $(TOP_BUILD)/6_gds.key: FORCE $(TOP_BUILD)/6_final.key

@@ -10,6 +10,9 @@ source flow/common/netlist.tcl
 source flow/$level/clock.tcl
 open_stage 5_4_repair
 
+# count the cells and their area before the fill
+set cell_figures [block_figures]
+
 # Fill every free site after routing. The filler cells carry only the rails on M1, which the
 # routed wires already keep clear of. Decap cells would not: they have M1 inside the row. Each
 # threshold flavour has its own fillers, which continue its implant beside its cells.
@@ -23,6 +26,7 @@ global_connect
 check_supplies {VDD VSS}
 
 # write the database, its DEF for the GDS stream, and the netlist
+rename_clashing_nets
 save_stage 6_final
 write_def $out/6_final.def
 write_verilog -remove_cells [physical_only_masters] $out/6_final.v
@@ -32,5 +36,5 @@ set ::clock_tree_built 1
 read_constraints
 check_constraints
 extract_routed $out/6_final.spef
-set figures [dict merge [timing_figures 6_final] [block_figures] [clock_figures clk]]
+set figures [dict merge [timing_figures 6_final] $cell_figures [clock_figures clk]]
 write_figures 6_final $figures

@@ -5,6 +5,7 @@ source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/common/report.tcl
 source flow/common/extract.tcl
+source flow/common/netlist.tcl
 source flow/common/routing.tcl
 source flow/vdsp/checks.tcl
 source flow/vdsp/clocks.tcl
@@ -29,17 +30,10 @@ check_supplies {VDD VSS}
 
 # Write the database, its DEF for the GDS stream, and the netlist, which leaves out the cells
 # that no Liberty describes (fill and taps).
+rename_clashing_nets
 save_stage 6_final
 write_def $out/6_final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[get_lib_cells -quiet [$master getName]] eq ""} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $out/6_final.v
+write_verilog -remove_cells [physical_only_masters] $out/6_final.v
 
 # report on extracted parasitics
 set ::clock_tree_built 1
