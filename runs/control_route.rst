@@ -408,3 +408,93 @@ Control's core is 2.2 times the slice's, almost empty (20%), and every row carri
 M2 rails with their vias (1.7 million V1 shapes), which the router holds in memory whatever
 the cells. Detailed routes now run one at a time, or with control at four threads beside the
 slice.
+
+Run 12: detailed route and repair on the routed wires
+-----------------------------------------------------
+
+Run 11's global route was routed again in detail, alone on the machine with the slice's (seven
+threads). Its markers fell from 21,743 after the first iteration to 6,216, 5,242, 403, 49, 6, 5
+and 5, and the ninth iteration, a stubborn-tile pass, ended clean after 107 minutes. The
+extracted wires read 40 ps of setup and 25 ps of hold worse than the global route's estimate:
+
+.. list-table:: Run 12 (commit ``dae6a2e`` to ``8c3f30b``, RTL of ``6daaf05``)
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Cells
+     - Skew SS (ps)
+     - Markers
+   * - Global route (run 11)
+     - -8.6
+     - -13.9
+     - -12.4
+     - 36,357
+     - 79.4
+     -
+   * - Detailed route, extracted
+     - -48.0
+     - -1,338.6
+     - -37.8
+     - 36,357
+     - 108.6
+     - 0
+   * - Repair on the extracted wires
+     - -20.7
+     - -67.5
+     - -2.1
+     - 37,614
+     - 108.9
+     - 0
+
+The repair first stopped at once with RSZ-0074 (a tree from the global routes for a 50-pin net)
+although buffering was skipped, since load splitting and cloning build the same trees. It now
+uses Vt swaps, sizing and pin swaps only, which took the estimate from -48.0 to -9.8 ps with 151
+cells resized (106 by Vt), and 52 hold buffers took hold from -37.8 to +6.0 ps. The routed
+repair then stopped ten minutes into its detailed route on two scan-enable pins that had lost
+their only access point to new hold buffers beside them, on nets that the repair had not
+touched::
+
+   [ERROR DRT-1231] Pin ld_s1_data\[60\]$_DFFE_PP_/SE does not have access point
+
+Legalization now moves only the new and resized cells, and the nets of every cell that abuts a
+new, resized or moved cell in its row are routed again with the touched ones (5,794 nets here).
+That route started at 15,225 markers and ended clean in its ninth iteration, after 69 minutes
+for the stage. On its extracted wires the worst paths are output ports of the load data bundle to slice 2
+(``ld_s2_data[93]``, -20.7 ps against the port's budget), and register to register the east
+memory into the scalar unit's operand register (-14.1 ps). Hold misses by 2.1 ps in the store
+queue at FF.
+
+The first fill stopped with DPL-0050 (no filler for SLVTN), because the partition now holds
+three threshold flavours, and each implant needs its own filler.
+
+First sign-off run
+------------------
+
+The first whole ``signoff run`` on control's GDS read the final netlist with Yosys, which
+stopped on a cell and a net of one name (``spare_load_count_tie``, the spare gates' tie cell
+and its net), so the rtl, structure, crossings, equivalence, power, drop and gate-level checks
+could not run, and the parasitics check missed that one net. The final stage now renames such
+a net, and the run was stopped in its DRC check to make room for the next. What it did judge:
+
+.. list-table:: First sign-off run on control (commit ``9bbff11``)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design, size, bench, coverage, placement, lvs, corners, grid, macros
+     - pass (LVS traces metal and vias to the cells' pins, since the kit has no LVS deck)
+   * - slack
+     - setup -18.9 ps at SS (``st_s0_data[37]`` into the store queue, 13 endpoints), output
+       -10.2 ps (``ld_s2_data[93]``), hold -2.1 ps at FF in the store queue
+   * - electrical
+     - 101 pins over the 0.32 ns slew limit at SS (worst 0.406 ns, several on scan inputs such
+       as ``ld_s2_data[94]/SI``), one output over its capacitance limit (26.3 fF against 23.0)
+   * - rtl, structure, crossings, equiv, power, ir, gatesim
+     - could not run (the netlist above)
+
+The repair on routed wires does not repair slew or capacitance, and its Vt swaps and sizing
+left the last 19 ps of setup. Both need a design-rule repair and buffering on the routed
+database, which the next pass must add as a scripted stage.

@@ -212,6 +212,22 @@ router, and the stage was run again.
 
 Its detailed route went from 19,339 markers after the first iteration to 6,123, 5,263, 1,433
 and 1,007 after the next four (23, 20, 14, 11 and 6 minutes at eight threads), 53 after the
-14th, and stood at 6 from the 23rd to the 38th, in the router's stubborn-tile passes (up to 5
-minutes each beside control's detailed route), when the run was stopped. The stage
+14th, 8 from the 21st and 6 from the 27th to the 38th, in the router's stubborn-tile passes
+(up to 14 minutes each beside control's detailed route), when the run was stopped. The stage
 must be run again from its global route, and the six markers likely need a fix of their own.
+
+Fifth pass: detailed route and repair on the routed wires
+---------------------------------------------------------
+
+The fourth pass's global route was routed in detail again, beside control's detailed route,
+with the first route stopped after 32 iterations. It ran as before, 8 markers from the 21st
+iteration and 6 from the 27th, and ended with 6 after 205 minutes. All six lie at the control
+port window on M3, between a signal wire and a supply rail::
+
+   violation type: Short
+   	srcs: net:_03557_ net:VSS
+   	bbox = (123.0840, 119.8630) - (123.0850, 119.8970) on Layer M3
+
+The repair stage now routes those six nets afresh along with the nets that the repair touches.
+On the extracted wires the slice read -51.2 ps of setup and -11.7 ps of hold, 34 and 2 ps worse
+than at global route, and its skew at SS rose from 57.5 ps after the tree to 151.8 ps.

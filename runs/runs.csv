@@ -43,3 +43,6 @@ control_route,control,5_1_cts,-6.5,-21.2,-2.7,,,5122.0,19.78,35384,2026-12-21,d8
 control_route,control,5_2_grt,-8.6,-13.9,-12.4,0,,5217.4,20.01,36357,2026-12-21,d8bca0a
 lane_slice_route,lane_slice,5_1_cts,-12.4,-33.9,-4.6,,,5790.7,46.64,45800,2026-12-21,d8bca0a
 lane_slice_route,lane_slice,5_2_grt,-17.6,-221.0,-9.6,17,,5865.9,47.04,46479,2026-12-21,d8bca0a
+control_route,control,5_3_drt,-48.0,-1338.6,-37.8,,0,5217.4,20.01,36357,2026-12-21,dae6a2e
+control_route,control,5_4_repair,-20.7,-67.5,-2.1,0,0,5310.3,20.24,37614,2026-12-21,8c3f30b
+lane_slice_route,lane_slice,5_3_drt,-51.2,-1945.6,-11.7,,6,5865.9,47.04,46479,2026-12-21,dae6a2e

@@ -190,3 +190,44 @@ hold buffers had no place (DPL-0036). All of them stand on AXI4 inputs into cont
 registers are clocked later than the top's, so each AXI4 input needed about two hold
 buffers. The twelve-row band now gives them room. Whether the routed views leave such misses
 is open.
+
+Second trial on the stand-in views
+----------------------------------
+
+With the twelve-row band, the top ran on the same stand-in views through its global route at
+two threads, beside the partitions' detailed routes.
+
+.. list-table:: Second trial on stand-in views (commit ``dae6a2e``)
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Cells
+     - Overflow
+   * - Placement
+     - +69.6
+     - 0.0
+     - -16.7
+     - 13,896
+     -
+   * - Clock tree and repair
+     - -3.8
+     - -6.0
+     - +4.9
+     - 14,605
+     -
+   * - Global route and repair
+     - -22.4
+     - -45.2
+     - +5.0
+     - 14,628
+     - 0
+
+The clock tree stage now legalizes its hold buffers, and the strip's tree was delayed by 21
+stages for the latest partition. After the global route the four failing paths run from
+``scan_in`` ports into the slices' scan inputs, which only the flow's single SDC times at the
+core clock. The busiest strip crossing carries 995 nets on 1,829 free tracks. The detailed
+route was stopped in its first iteration at 6.5 GB, since the partitions' detailed routes held
+44 GB of the machine's 47, so the top's detailed route, fill and GDS are still untried.
