@@ -498,3 +498,26 @@ a net, and the run was stopped in its DRC check to make room for the next. What 
 The repair on routed wires does not repair slew or capacitance, and its Vt swaps and sizing
 left the last 19 ps of setup. Both need a design-rule repair and buffering on the routed
 database, which the next pass must add as a scripted stage.
+
+Second sign-off run
+-------------------
+
+With the clashing net renamed (commit ``aaa4490``), the fill, GDS and views were written again
+and the whole run was started once more. It took 48 minutes to its grid check beside the
+slice's repair, and had not ended at this commit.
+
+.. list-table:: Second sign-off run on control, checks ended at this commit
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design, size, bench, coverage, rtl, equiv, crossings, lvs, parasitics, corners, grid
+     - pass (equivalence and crossings with ``scan_en`` at 0)
+   * - structure
+     - 232 constant outputs and 200 unread inputs not yet listed under ``[[allow]]``, such as
+       ``axi_araddr[0]`` and ``axi_rdata[100]``: the AXI4 bus is 256 bits wide and six lanes
+       use part of each half
+   * - slack, electrical
+     - as in the first run
+   * - power, ir, gatesim, macros, drc
+     - still running

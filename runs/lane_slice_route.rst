@@ -231,3 +231,39 @@ port window on M3, between a signal wire and a supply rail::
 The repair stage now routes those six nets afresh along with the nets that the repair touches.
 On the extracted wires the slice read -51.2 ps of setup and -11.7 ps of hold, 34 and 2 ps worse
 than at global route, and its skew at SS rose from 57.5 ps after the tree to 151.8 ps.
+
+.. list-table:: Fifth pass (commits ``dae6a2e`` to ``8c3f30b``)
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Register to register (ps)
+     - Hold (ps)
+     - Cells
+     - Markers
+   * - Global route (fourth pass)
+     - -17.6
+     - -17.6
+     - -9.6
+     - 46,479
+     -
+   * - Detailed route, extracted
+     - -51.2
+     - -51.2
+     - -11.7
+     - 46,479
+     - 6
+   * - Repair on the extracted wires
+     - -33.1
+     - -32.3
+     - +3.6
+     - 46,677
+     - 340
+
+The repair resized 65 cells (41 by Vt) and added 123 hold buffers, which took its estimate to
++0.0 ps before rerouting. Locked around legalization, 255 cells were new, resized or moved,
+and 1,714 nets were routed again (589 touched, 1,119 beside them, and the six of the markers).
+That route started at 8,969 markers and fell only to 340 in the 13 iterations it was given,
+about as slowly as the first route at the same stage (699 after its seventh). The repair's
+route needs the first route's count of iterations here, or a smaller reroute, and the repair
+on routed wires still lacks buffering, which the last 33 ps need.

@@ -46,3 +46,4 @@ lane_slice_route,lane_slice,5_2_grt,-17.6,-221.0,-9.6,17,,5865.9,47.04,46479,202
 control_route,control,5_3_drt,-48.0,-1338.6,-37.8,,0,5217.4,20.01,36357,2026-12-21,dae6a2e
 control_route,control,5_4_repair,-20.7,-67.5,-2.1,0,0,5310.3,20.24,37614,2026-12-21,8c3f30b
 lane_slice_route,lane_slice,5_3_drt,-51.2,-1945.6,-11.7,,6,5865.9,47.04,46479,2026-12-21,dae6a2e
+lane_slice_route,lane_slice,5_4_repair,-33.1,-1024.2,3.6,0,340,5881.1,47.12,46677,2026-12-21,8c3f30b

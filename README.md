@@ -19,7 +19,7 @@ The machine, its encoding, latencies and physical plan are in
 ## Targets and results
 
 Figures come from the runs named beside them, recorded in `runs/runs.csv`
-with the commit they were made on (up to `d8bca0a`). Placement figures are at
+with the commit they were made on (up to `aaa4490`). Placement figures are at
 SS with scan flops, clock gates, 5% OCV and 35 ps uncertainty, ideal clocks
 and estimated wires. Routed figures use extracted parasitics. Every figure
 that rests on the SRAMs' typical-only timing, or on a partition's view, is an
@@ -33,19 +33,19 @@ estimate.
 | Coverage of lines and branches | at least 90% | slice 99.7 / 99.5%, control 100 / 100%, top 99.8 / 99.5% | signoff `coverage` in CI |
 | Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | slice 30 / 20, control 30 / 19, top 30 / 20 | signoff `mutants` in CI |
 | Lane slice setup slack after placement | -59 ps | -6.5 ps (fourth pass, slice reshaped to 152.3 x 125.8 um) | `lane_slice_route` |
-| Lane slice setup slack, routed | sign-off at 0 | -40.0 ps, missed (first pass); fourth pass -12.4 ps after the tree, -17.6 ps after global route, in detailed route | `lane_slice_route` |
+| Lane slice setup slack, routed | sign-off at 0 | -51.2 ps on the extracted detailed route (fifth pass), -33.1 ps after the repair on it (-32.3 ps between registers, hold +3.6 ps), with 340 markers left | `lane_slice_route` |
 | Control setup slack after placement | -59 ps | -26.2 ps from `scan_en` with ideal clocks, -3.1 ps between registers (upright memories, run 11) | `control_route` |
-| Control setup slack after the clock tree | sign-off at 0 | -6.5 ps after the tree, -8.6 ps after global route without overflow (run 11) | `control_route` |
-| Top setup slack after global route | sign-off at 0 | -76.0 ps on the old partitions' placed views; not yet routed on the new ones | `vdsp_route` |
+| Control setup slack, routed | sign-off at 0 | -48.0 ps on the extracted detailed route, -20.7 ps after the repair on it (-14.1 ps between registers); sign-off -18.9 ps at SS | `control_route` run 12 |
+| Top setup slack after global route | sign-off at 0 | -22.4 ps on stand-in views of the globally routed partitions (`scan_in` into slice 3), no overflow; not yet built on the routed views | `vdsp_route` |
 | Lane slice utilization | 47% | 47.0% after global route | `lane_slice_route` |
-| Control utilization | 54% | 20.0% after global route, missed: its height is set by the upright instruction memories | `control_route` |
+| Control utilization | 54% | 20.2% routed, missed: its height is set by the upright instruction memories | `control_route` |
 | SLVT share of cells | at most 35% | slice 13.9%, control 7.2% after global route; top 31.4% placed on stand-in views | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Clock skew at SS | | slice 57.5 ps, control 66.3 ps after the tree's repair (131.4 and 79.4 ps on global-route wires) | same runs |
+| Clock skew at SS | | slice 151.8 ps, control 108.9 ps on extracted detailed routes (57.5 and 66.3 ps after the tree) | same runs |
 | Outline | about 2.5 to 1 | 644.8 x 266.0 um (2.42 to 1) in the top's trial floorplan on the reshaped partitions | `vdsp_route`; fixed at RTL freeze |
 | Channels between partitions | at most 12 um | 11.88, 11.88, 11.88; north 11.88 | top trial floorplan |
 | Static IR drop | 0.6% a partition, 2.4% top | not measured yet | |
 | Placed cells | about 139,000 | about 222,000 (4 x 46,479 + 36,357 after global route, about 13,000 top), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Whole sign-off at every level | SIGNOFF PASS | not run | |
+| Whole sign-off at every level | SIGNOFF PASS | control: structure, slack and electrical fail, the rest passed or still running; slice and top not run | `control_route` run 12 |
 
 ## Status
 
@@ -67,28 +67,27 @@ register before any clock-gate enable (commit `87a5679`), and control's ring
 registers take their reset from the hold register instead of `rst_n`, which
 missed by 28 ps across the partition (commit `6daaf05`).
 
-On these floorplans the lane slice is at -17.6 ps after global route and was
-in detailed route at this commit (6 markers after 32 iterations). Control is
-at -8.6 ps after global route without overflow; its detailed route passed the
-memories' pin access, was stopped once by the machine running out of memory
-beside the slice's, and was in its second iteration again at this commit. The
-top's stages were tried on stand-in views of the globally routed partitions:
-its grid (twelve rows above control) and branch repair were fixed, and its
-clock tree stage needed hold buffers on the AXI4 inputs into control, which
-now have rows. No level has a routed database, GDS or views yet, no level has
-a whole sign-off run, and the RTL is not frozen. `signoff/pending` lists every
-miss.
+On these floorplans both partitions now reach GDS. Control's detailed route
+ended clean after nine iterations; on its extracted wires it read -48.0 ps,
+and the repair on them (Vt swaps, sizing and pin swaps, hold buffers, with the
+nets beside every changed cell routed again) left -20.7 ps and no marker. Its
+first whole sign-off runs found the misses listed below (`control_route`, run
+12). The lane slice's detailed route ended with 6 markers at the control port
+window; its repair on the extracted wires (-51.2 ps before it) needed more
+detailed-route iterations than the 13 it was given and left 340 markers
+(`lane_slice_route`, fifth pass). The top has not yet been built on the routed
+views, and the RTL is not frozen. `signoff/pending` lists every miss.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written; DR-14 to DR-19 found after the first review |
 | RTL and bench | complete; partition inputs registered before every enable; ring registers reset from the hold register; not frozen |
 | Mutants and coverage | in CI; control survivor 91 open |
-| Lane slice | reshaped, placed at -6.5 ps and 44.7%, clock tree -12.4 ps, global route -17.6 ps (17 gcells over at its control port window); detailed route running (6 markers after 32 iterations) |
-| Control | upright memories, placed at -26.2 ps (ideal clocks), clock tree -6.5 ps, global route -8.6 ps without overflow; detailed route running |
-| Top | trial on stand-in views: floorplan 644.8 x 266.0 um, placed at +69.9 ps; its clock tree stage needed AXI4 hold buffers, now given twelve rows above control; to be rebuilt on the routed views |
+| Lane slice | detailed route ended with 6 markers (-51.2 ps extracted); repair on the routed wires left 340 markers (-33.1 ps); fill and GDS being written at this commit |
+| Control | routed clean, -20.7 ps after the repair on extracted wires, GDS and views written; whole sign-off run: structure, slack and electrical fail, eleven checks pass, power, drop, gate-level and DRC checks still running at this commit (`control_route` run 12) |
+| Top | trial on stand-in views: placed at +69.6 ps, clock tree -3.8 ps, global route -22.4 ps without overflow (`vdsp_route`); not yet built on the routed views |
 | Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); reset and scan shift pass, flat timing and targets fail until every level is routed |
-| Whole sign-off, RTL freeze | open |
+| Whole sign-off, RTL freeze | control run in full (open items listed); slice and top open; RTL not frozen |
 | ECO A and ECO B | not started |
 
 ## Using the repository
