@@ -503,7 +503,7 @@ Second sign-off run
 -------------------
 
 With the clashing net renamed (commit ``aaa4490``), the fill, GDS and views were written again
-and the whole run was started once more. It took 48 minutes to its grid check beside the
+and the whole run was started once more. It took 53 minutes to its placement check beside the
 slice's repair, and had not ended at this commit.
 
 .. list-table:: Second sign-off run on control, checks ended at this commit
@@ -511,13 +511,15 @@ slice's repair, and had not ended at this commit.
 
    * - Check
      - Result
-   * - design, size, bench, coverage, rtl, equiv, crossings, lvs, parasitics, corners, grid
-     - pass (equivalence and crossings with ``scan_en`` at 0)
+   * - design, size, bench, coverage, rtl, equiv, crossings, lvs, parasitics, corners, grid,
+       power, macros, placement
+     - pass (equivalence and crossings with ``scan_en`` at 0, power with activity from a run
+       without cell delays)
    * - structure
      - 232 constant outputs and 200 unread inputs not yet listed under ``[[allow]]``, such as
        ``axi_araddr[0]`` and ``axi_rdata[100]``: the AXI4 bus is 256 bits wide and six lanes
        use part of each half
    * - slack, electrical
      - as in the first run
-   * - power, ir, gatesim, macros, drc
+   * - ir, gatesim, drc
      - still running

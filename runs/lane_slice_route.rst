@@ -267,3 +267,6 @@ That route started at 8,969 markers and fell only to 340 in the 13 iterations it
 about as slowly as the first route at the same stage (699 after its seventh). The repair's
 route needs the first route's count of iterations here, or a smaller reroute, and the repair
 on routed wires still lacks buffering, which the last 33 ps need.
+
+Fill, GDS and views were then written from the repaired database (the final figures equal the
+repair's, -33.1 ps), and the slice's first whole sign-off run had just started at this commit.
