@@ -503,8 +503,8 @@ Second sign-off run
 -------------------
 
 With the clashing net renamed (commit ``aaa4490``), the fill, GDS and views were written again
-and the whole run was started once more. It took 53 minutes to its placement check beside the
-slice's repair, and had not ended at this commit.
+and the whole run was started once more. It ran 68 minutes to its gate-level check beside the
+slice's repair, and its DRC check had not ended at this commit.
 
 .. list-table:: Second sign-off run on control, checks ended at this commit
    :header-rows: 1
@@ -521,5 +521,11 @@ slice's repair, and had not ended at this commit.
        use part of each half
    * - slack, electrical
      - as in the first run
-   * - ir, gatesim, drc
+   * - sdc, exceptions, constrained, ir, gatesim
+     - pass (static drop with ideal supplies at the 17 pin shapes of each rail on M6)
+   * - clocks
+     - port skew 72.9 ps against 58.8 at 7 of 5,280 port registers (the store queue's
+       ``entry_data`` at 520.7 ps against a mean of 447.8 ps at SS), and clock slew up to
+       257.6 ps against 60 ps at 168 store-queue clock pins at TT
+   * - drc
      - still running

@@ -45,7 +45,7 @@ estimate.
 | Channels between partitions | at most 12 um | 11.88, 11.88, 11.88; north 11.88 | top trial floorplan |
 | Static IR drop | 0.6% a partition, 2.4% top | not measured yet | |
 | Placed cells | about 139,000 | about 222,000 (4 x 46,479 + 36,357 after global route, about 13,000 top), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Whole sign-off at every level | SIGNOFF PASS | control: structure, slack and electrical fail, the rest passed or still running; slice started, not ended; top not run | `control_route` run 12 |
+| Whole sign-off at every level | SIGNOFF PASS | control: structure, slack, electrical and clocks fail, DRC not ended; slice: LVS (29 shorts) and structure fail, not ended; top not run | `control_route` run 12 |
 
 ## Status
 
@@ -84,7 +84,7 @@ views, and the RTL is not frozen. `signoff/pending` lists every miss.
 | RTL and bench | complete; partition inputs registered before every enable; ring registers reset from the hold register; not frozen |
 | Mutants and coverage | in CI; control survivor 91 open |
 | Lane slice | detailed route ended with 6 markers (-51.2 ps extracted); repair on the routed wires left 340 markers (-33.1 ps); fill, GDS and views written; whole sign-off run started, not ended at this commit |
-| Control | routed clean, -20.7 ps after the repair on extracted wires, GDS and views written; whole sign-off run: structure, slack and electrical fail, fourteen checks pass, drop, gate-level and DRC checks still running at this commit (`control_route` run 12) |
+| Control | routed clean, -20.7 ps after the repair on extracted wires, GDS and views written; whole sign-off run: structure, slack, electrical and clocks fail, every other check that ended passes, DRC still running at this commit (`control_route` run 12) |
 | Top | trial on stand-in views: placed at +69.6 ps, clock tree -3.8 ps, global route -22.4 ps without overflow (`vdsp_route`); not yet built on the routed views |
 | Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); reset and scan shift pass, flat timing and targets fail until every level is routed |
 | Whole sign-off, RTL freeze | control run in full (open items listed); slice and top open; RTL not frozen |
