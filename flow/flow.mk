@@ -68,7 +68,8 @@ $(BUILD)/2_3_floorplan.key: FORCE $(BUILD)/2_2_scan.key | $(LOGS)
 $(BUILD)/3_pdn.key: FORCE $(BUILD)/2_3_floorplan.key | $(LOGS)
 	@$(KEY) $@ $(BUILD)/2_3_floorplan.key flow/$(LEVEL)/pdn.tcl $(SESSION)
 $(BUILD)/4_1_gplace.key: FORCE $(BUILD)/3_pdn.key | $(LOGS)
-	@$(KEY) $@ $(BUILD)/3_pdn.key flow/$(LEVEL)/place.tcl flow/common/spares.tcl $(SESSION) $(CONSTRAINTS)
+	@$(KEY) $@ $(BUILD)/3_pdn.key flow/$(LEVEL)/place.tcl flow/common/spares.tcl $(SESSION) $(CONSTRAINTS) \
+	  $(PLACE_INPUTS_$(LEVEL))
 $(BUILD)/4_2_stitch.key: FORCE $(BUILD)/4_1_gplace.key | $(LOGS)
 	@$(KEY) $@ $(BUILD)/4_1_gplace.key scripts/scan_stitch.py
 $(BUILD)/4_3_place.key: FORCE $(BUILD)/4_2_stitch.key | $(LOGS) $(BUILD)/reports
@@ -146,6 +147,9 @@ $(BUILD)/6_final.gds: $(BUILD)/6_gds.key $(BUILD)/6_final.odb
 # the lane slice outline. A missing outline is built here, and a changed one reruns the
 # control floorplan through its key.
 FLOOR_INPUTS_control := build/lane_slice/outline.tcl
+
+# Control splits its widest clock gates after global placement.
+PLACE_INPUTS_control := flow/common/gates.tcl
 ifeq ($(LEVEL),control)
 $(BUILD)/2_3_floorplan.key: build/lane_slice/outline.tcl
 build/lane_slice/outline.tcl:

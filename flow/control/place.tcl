@@ -6,6 +6,7 @@ set stage_corners SS
 source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/common/spares.tcl
+source flow/common/gates.tcl
 open_stage 3_pdn
 read_constraints
 check_constraints
@@ -39,6 +40,11 @@ global_placement -timing_driven -routability_driven -density 0.65 -keep_resize_b
 foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
+
+# Split the clock gates whose registers the placer spread along the partition, in runs of at
+# most 120 um (three for each of the store queue's gates). The copies take their place in the
+# legalization.
+puts "place: [split_wide_gates $clock_gate_cell 120] clock gate copies"
 
 # put a group of spare gates beside the load counter
 set anchors [lmap cell $load_count {sta::sta_to_db_inst $cell}]
