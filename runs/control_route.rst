@@ -676,3 +676,72 @@ ps at SS and 110.6 ps at FF, 40,873 cells (run 13: -29.1, -22.9, 91.0, 119.9 ps,
 cells). The slice's global route did repeat exactly, so something in control's global route
 stage does not; which step, is not yet known. Run 14's global route is the start for control's
 next detailed route.
+
+Run 15: the store queue's clock gates split
+-------------------------------------------
+
+Run 14's global route was read branch by branch, at SS and FF, with the leaves grouped by the
+clock gate above them. The latest branches at both corners were those of the store queue's
+gates, whose registers the placer spreads over 260 to 340 um, since each queue entry holds
+the bits of all four slices' store ports. The tree builder gave each of these gates one tree
+from the gate's one place, and its upper nets carried the clock across the partition (up to
+292 um on one BUFx12f). Their wire delay does not scale with the corner as the balancing's
+delay buffers do, so a tree balanced at SS spread at FF: already on the placement estimate,
+the branches of gates ``_42979_`` and ``_42980_`` spread over 40 ps at FF while balanced to 20 ps
+at SS, and on the global route they spread from 340 to 430 ps at FF.
+
+Control now splits each clock gate whose registers extend more than 120 um along the partition
+after global placement (``flow/common/gates.tcl``): each run of at most 120 um of its
+registers gets a copy of the gate at its centre, on the same clock, enable and test enable
+nets. Seven gates became three each (14 copies). A trial tree on copies made from run 14's
+placement read 36.3 ps of skew at SS and 52.4 ps at FF on a bare global route, with 431 ps of
+insertion at SS instead of 603 ps, and sign-off's equivalence check (``--only equiv``) passed the
+copies, six items of six.
+
+.. list-table:: Run 15 (commit ``3b20916``, seven threads)
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Between registers (ps)
+     - Hold (ps)
+     - Cells
+     - Skew SS / FF (ps)
+     - Insertion SS (ps)
+   * - Placement
+     - -2.5
+     - +2.4
+     - 0.0
+     - 29,632
+     -
+     -
+   * - Clock tree and repair
+     - +2.0
+     - +2.0
+     - +5.3
+     - 33,902
+     - 31.8 / 42.8
+     - 413.1
+   * - Global route and repair
+     - -27.1
+     - -11.0
+     - -15.1
+     - 34,214
+     - 41.7 / 51.2
+     - 429.6
+   * - Run 14, global route
+     - -15.7
+     - -6.3
+     - -20.2
+     - 40,873
+     - 84.2 / 110.6
+     - 602.9
+
+The tree needed 1,054 delay buffers and its repair 2,346 hold buffers (run 14: 2,701 delay
+buffers), and the global route's skew is half run 14's at both corners. On the global route
+the worst setup paths run from ``scan_en`` into the store queue's scan enables, which the flow's
+own constraints time at the core clock while sign-off's functional mode holds ``scan_en`` at 0;
+between registers the worst is -11.0 ps from the high instruction memory into the scalar
+datapath, whose clock pin comes 24.5 ps after the registers' mean at SS. Hold misses by
+-15.1 ps from ``st_s1_data`` inputs into the store staging registers. The stage ended in 8.8
+minutes with no overflow, and the detailed route started from it.

@@ -56,3 +56,6 @@ control_route,control,4_3_place,-26.2,-1021.5,0.0,,,4578.3,18.44,29588,2026-12-2
 control_route,control,5_3_drt,-75.2,-1530.8,-36.3,,0,5616.9,21.0,41670,2026-12-21,6f54c98
 lane_slice_route,lane_slice,5_2_grt,11.5,0.0,1.7,0,,5889.6,47.17,46737,2026-12-21,2c0e7a5
 control_route,control,5_2_grt,-15.7,-834.6,-20.2,0,,5559.3,20.85,40873,2026-12-21,2c0e7a5
+control_route,control,4_3_place,-2.5,-13.7,0.0,,,4586.0,18.46,29632,2026-12-21,3b20916
+control_route,control,5_1_cts,2.0,0.0,5.3,,,5041.7,19.58,33902,2026-12-21,3b20916
+control_route,control,5_2_grt,-27.1,-510.4,-15.1,0,,5088.6,19.69,34214,2026-12-21,3b20916
