@@ -902,6 +902,65 @@ at 0.
      - M1, M2, M5, M6 in top-only area; M7 to M9 over all
      - none
 
+Clock trees
+-----------
+
+Each partition has one ``clk`` tree over its free registers and its clock
+gates together, so that a path between a gated and a free register shares the
+tree down to the gate and gets credit for the common path against the 5%
+derates. The tree is built from LVT buffers only (BUFx8 leaves, BUFx12f
+branches, a BUFx12f root in the slice and a BUFx16f root in control), with
+clusters of at most 24 registers within 16 um. The SRAMs' clock pins are
+taken off the clock net before the tree is built, because the tree builder
+would give them a tree of their own that clocks them well ahead of the
+registers around them. Each SRAM then gets a leaf buffer of its own beside
+its clock pin, fed like the nearest free leaf.
+
+The tree is balanced at SS after it is built. Every leaf that arrives more
+than 10 ps before the latest leaf gets BUFx2 delay buffers in front of it,
+and a gated branch that is early as a whole gets them in front of its clock
+gate, which keeps the gate's enable check as it was. A leaf whose registers
+and driver span more than four cluster diameters is first split into leaves
+of its own. Once balanced, the registers and the tree's cells are fixed in
+place, so that later legalization moves only the cells around them.
+
+Control's store queue is the exception to one gate for each enable. Each
+entry holds the bits of all four slices' store ports, so its registers
+spread along the whole partition, and a tree from one gate carried the clock
+across the partition on long upper nets, whose wire delay does not scale
+with the corner as the delay buffers do. After global placement, every clock
+gate whose registers extend more than 120 um along the partition is split
+into copies on the same clock, enable and test enable, one at the centre of
+each run of at most 120 um of its registers (seven gates, three copies each).
+
+.. list-table:: Partition trees after the tree stage and on the global route
+   :header-rows: 1
+
+   * - Partition
+     - Insertion at SS (ps)
+     - Skew at SS, tree / global route (ps)
+     - Skew at FF, tree / global route (ps)
+   * - Lane slice
+     - 368
+     - 35.4 / 51.8
+     - 30.3 / 45.4
+   * - Control
+     - 413
+     - 31.8 / 41.7
+     - 42.8 / 51.2
+
+The top's ``clk`` pin stands on the south edge under the middle channel. Its
+root buffer in the strip drives a tap for the top's own registers and a trunk
+up the middle channel to the north channel, where a branch runs to each
+partition's ``clk`` pin. Each partition's pin must arrive, with the insertion
+that its timing view gives, together with the mean of the top's own
+registers, and is never let arrive late at either corner, since control's
+AXI4 inputs have no room for hold buffers. ``pt_clk`` enters on the west edge
+of the strip, and its trunk runs to the strip's centre, from where two
+branches of equal length and equal stages reach a tap in each stage's
+region, so that stage 1 and stage 2 arrive together. ``ring_clk`` has a tree
+of its own from its pin.
+
 Power
 -----
 
