@@ -158,3 +158,61 @@ proc unroute_neighbours {before} {
   puts "reroute: $changed new, resized or moved cells, wires taken off $unrouted nets of them and their row neighbours"
   return $unrouted
 }
+
+# Take the wires off every net of a cell and of the cells that abut it in its row, and return
+# their number.
+proc unroute_around {inst} {
+  set block [ord::get_db_block]
+  set gap [ord::microns_to_dbu 0.5]
+  set box [$inst getBBox]
+  set nets {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box yMin] != [$box yMin] || [$other_box xMax] < [$box xMin] - $gap
+        || [$other_box xMin] > [$box xMax] + $gap} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set unrouted 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  return $unrouted
+}
+
+# Route in detail, and where the router stops on a pin without an access point (DRT-1231), take
+# the wires off the nets around that pin's cell and route again. On the slice's seventh pass the
+# repair's route stopped so after seven minutes, on a register's scan enable. A stop on the same
+# cell twice, or any other error, ends the stage.
+proc detailed_route_retry {tries args} {
+  set block [ord::get_db_block]
+  set stopped {}
+  for {set try 1} {1} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$try >= $tries || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> name pin]} {
+      error $message
+    }
+    set name [string map {\\ {}} $name]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [lsearch -exact $stopped $name] >= 0} {
+      error "detailed_route_retry: stopped again at $name/$pin: $message"
+    }
+    lappend stopped $name
+    puts "reroute: no access point at $name/$pin, wires taken off [unroute_around $inst] nets around it, routing again"
+  }
+}

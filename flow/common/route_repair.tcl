@@ -62,7 +62,7 @@ if {$overflow > 0} {
   error "repair: $overflow overflow, see $out/reports/5_4_repair_congestion.rpt"
 }
 set drc_report $out/reports/5_4_repair_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_repair_iterations
+detailed_route_retry 4 -output_drc $drc_report -verbose 1 -droute_end_iter $route_repair_iterations
 set markers [route_markers $drc_report]
 puts "repair: $markers violations left"
 if {[check_antennas -report_file $out/reports/5_4_repair_antennas.rpt]} {
