@@ -745,3 +745,34 @@ between registers the worst is -11.0 ps from the high instruction memory into th
 datapath, whose clock pin comes 24.5 ps after the registers' mean at SS. Hold misses by
 -15.1 ps from ``st_s1_data`` inputs into the store staging registers. The stage ended in 8.8
 minutes with no overflow, and the detailed route started from it.
+
+Run 15's detailed route (seven threads) ended clean after 86 minutes. On its extracted wires
+the worst setup paths are ``scan_en`` into the store queue's scan enables (-67.4 ps), which
+the flow's own constraints time at the core clock and sign-off's functional mode does not.
+
+.. list-table:: Detailed route, extracted
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - Between registers (ps)
+     - Hold (ps)
+     - Skew SS / FF (ps)
+     - Markers
+   * - 13
+     - -75.2
+     - -49.5
+     - -36.3
+     - 134.7 / 143.2
+     - 0
+   * - 15 (commit ``3b20916``)
+     - -67.4
+     - -23.2
+     - -7.8
+     - 54.6 / 39.4
+     - 0
+
+Between registers the worst path runs from the high instruction memory into the scalar
+datapath (``u_fetch.u_imem_high.u_macro`` to ``u_scalar.s_value[43]``), and the worst hold from
+the fetch hold register into the same datapath (-7.8 ps). The repair on these wires was
+started with the slice's, after the change to its detailed route above.

@@ -363,3 +363,39 @@ hold buffers. The seventh pass's detailed route had not started at this commit.
 The seventh pass's detailed route was started at the end of the stop, beside control's repair,
 and ended its first iteration with 15,208 markers (15,749 on the sixth pass); it did not end
 before the stop.
+
+The seventh pass's detailed route was run again from its global route (eight threads, beside
+control's run 15). It took 127 minutes and stopped after its 22 iterations with 25 markers
+(15,208 after the first iteration, 221 after the tenth). On the extracted wires the slice reads
+far better than the fifth pass:
+
+.. list-table:: Detailed route, fifth and seventh passes, extracted
+   :header-rows: 1
+
+   * - Pass
+     - WNS (ps)
+     - Hold (ps)
+     - Skew SS / FF (ps)
+     - Markers
+   * - Fifth
+     - -51.2
+     - -
+     - 151.8 / -
+     - 6
+   * - Seventh (commit ``3b20916``)
+     - -19.0
+     - -7.0
+     - 57.5 / 44.4
+     - 25
+
+The worst setup paths run from the move immediate registers into the scratchpad SRAMs'
+inputs (``move_imm[1]`` to ``u_bank_b.u_low.u_ram``, -19.0 ps), and the worst hold from
+``scan_in[7]`` into ``spa_result[21]`` (-7.0 ps). The repair on these wires (81 hold buffers,
+19 repair buffers, 109 new, resized or moved cells) took the wires off 864 nets and the 19 nets
+of the markers, and its detailed route then stopped after seven minutes::
+
+   [ERROR DRT-1231] Pin g_lane\[4\].u_fma.u_accumulate.accumulator\[0\]\[3\]$_DFFE_PP_/SE does not have access point
+
+The repair's route now takes the wires off every net of such a cell and of its row
+neighbours and routes again (``detailed_route_retry`` in ``flow/common/reroute.tcl``), and the
+repair was started again.
