@@ -159,8 +159,8 @@ proc unroute_neighbours {before} {
   return $unrouted
 }
 
-# Take the wires off every net of a cell and of the cells that abut it in its row, and return
-# their number.
+# Take the wires off every net of a cell and of the cells within half a micron of it, in its
+# own row and the rows above and below, and return their number.
 proc unroute_around {inst} {
   set block [ord::get_db_block]
   set gap [ord::microns_to_dbu 0.5]
@@ -168,8 +168,8 @@ proc unroute_around {inst} {
   set nets {}
   foreach other [$block getInsts] {
     set other_box [$other getBBox]
-    if {[$other_box yMin] != [$box yMin] || [$other_box xMax] < [$box xMin] - $gap
-        || [$other_box xMin] > [$box xMax] + $gap} {
+    if {[$other_box xMax] < [$box xMin] - $gap || [$other_box xMin] > [$box xMax] + $gap
+        || [$other_box yMax] < [$box yMin] - $gap || [$other_box yMin] > [$box yMax] + $gap} {
       continue
     }
     foreach iterm [$other getITerms] {
@@ -191,7 +191,8 @@ proc unroute_around {inst} {
 }
 
 # Route in detail, and where the router stops on a pin without an access point (DRT-1231), take
-# the wires off the nets around that pin's cell and route again. On the slice's seventh pass the
+# the wires off the nets around that pin's cell and route again. The router names the cell
+# with its brackets escaped, as the database does. On the slice's seventh pass the
 # repair's route stopped so after seven minutes, on a register's scan enable. A stop on the same
 # cell twice, or any other error, ends the stage.
 proc detailed_route_retry {tries args} {
@@ -207,9 +208,14 @@ proc detailed_route_retry {tries args} {
     if {$try >= $tries || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> name pin]} {
       error $message
     }
-    set name [string map {\\ {}} $name]
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || [lsearch -exact $stopped $name] >= 0} {
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "detailed_route_retry: no cell $name for the pin without access: $message"
+    }
+    if {[lsearch -exact $stopped $name] >= 0} {
       error "detailed_route_retry: stopped again at $name/$pin: $message"
     }
     lappend stopped $name
