@@ -776,3 +776,13 @@ Between registers the worst path runs from the high instruction memory into the 
 datapath (``u_fetch.u_imem_high.u_macro`` to ``u_scalar.s_value[43]``), and the worst hold from
 the fetch hold register into the same datapath (-7.8 ps). The repair on these wires was
 started with the slice's, after the change to its detailed route above.
+
+Run 15's repair resized and added cells for setup and hold (274 new, resized or moved cells;
+531 nets to route again and 1,214 beside them), and its detailed route stopped in its second
+iteration on a scan enable without an access point::
+
+   [ERROR DRT-1231] Pin u_load.return_data\[176\]$_DFF_P_/SE does not have access point
+
+The retry within the session (see ``lane_slice_route``) began at 8,135 markers instead of
+5,358 and was stopped with the slice's. The repair now legalizes its new and resized cells a
+site clear of every other cell (commit ``32cd5dc``), and was started again.

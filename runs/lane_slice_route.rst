@@ -399,3 +399,13 @@ of the markers, and its detailed route then stopped after seven minutes::
 The repair's route now takes the wires off every net of such a cell and of its row
 neighbours and routes again (``detailed_route_retry`` in ``flow/common/reroute.tcl``), and the
 repair was started again.
+
+The retry routed past that pin, then stopped on another (``u_lrb.entries[2][75]``, its scan
+input), and its third attempt began at 11,603 markers, against 6,512 at the end of the second
+attempt's first iteration. Nine iterations later 6,841 were left, falling by about 20 an
+iteration (the fifth pass's repair route fell from 8,969 to 340 in 13), so the run was stopped.
+The router keeps its own copy of the design within a session, so a retry there does not start
+from the database alone. Both stops, and control's (below), were on scan pins of unchanged
+registers beside the repair's cells, so the retry was taken out again, and the repair now
+legalizes its new and resized cells a site clear of every other cell (commit ``32cd5dc``), so
+that no unchanged cell gets a new neighbour. The repair was started again on both partitions.
