@@ -409,3 +409,17 @@ from the database alone. Both stops, and control's (below), were on scan pins of
 registers beside the repair's cells, so the retry was taken out again, and the repair now
 legalizes its new and resized cells a site clear of every other cell (commit ``32cd5dc``), so
 that no unchanged cell gets a new neighbour. The repair was started again on both partitions.
+
+With the new cells a site clear of the rest, the slice's repair route stopped again, seven
+minutes in, at the same scan enable. Its cell stands where the first route left it, no cell
+within a micron of it is new, resized or moved, and its scan enable's net was not touched by
+the repair and kept its wires (a scratch session through the repair's legalization and
+unrouting, ``DIAG`` lines)::
+
+   DIAG flop SDFHx1_ASAP7_75t_L MX 122472 43470 123822 43740 before: SDFHx1_ASAP7_75t {122472 43470} MX
+   DIAG SE net net13452 wire _807bcc3f80550000_p_odb__dbWire touched? 0
+
+So the router meets the pin when it rips up that net's old wires in a marker's tile, and the
+pin's access is then blocked by other nets' old wires, not by a new cell: the first retry,
+which took the wires off the 35 nets around it, did route that pin. The retry must start a new
+session from the unrouted database, which the next pass writes.

@@ -19,7 +19,7 @@ The machine, its encoding, latencies and physical plan are in
 ## Targets and results
 
 Figures come from the runs named beside them, recorded in `runs/runs.csv`
-with the commit they were made on (up to `2c0e7a5`; the latest runs are `lane_slice_route` seventh pass and `control_route` runs 13 and 14). Placement figures are at
+with the commit they were made on (up to `3b20916`; the latest runs are `lane_slice_route` seventh pass and `control_route` run 15). Placement figures are at
 SS with scan flops, clock gates, 5% OCV and 35 ps uncertainty, ideal clocks
 and estimated wires. Routed figures use extracted parasitics. Every figure
 that rests on the SRAMs' typical-only timing, or on a partition's view, is an
@@ -33,18 +33,18 @@ estimate.
 | Coverage of lines and branches | at least 90% | slice 99.7 / 99.5%, control 100 / 100%, top 99.8 / 99.5% | signoff `coverage` in CI |
 | Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | slice 30 / 20, control 30 / 19, top 30 / 20 | signoff `mutants` in CI |
 | Lane slice setup slack after placement | -59 ps | -6.5 ps (fourth pass, slice reshaped to 152.3 x 125.8 um) | `lane_slice_route` |
-| Lane slice setup slack, routed | sign-off at 0 | -51.2 ps on the extracted detailed route (fifth pass), -33.1 ps after the repair on it (-32.3 ps between registers, hold +3.6 ps), with 340 markers left; seventh pass +11.5 ps on its global route, not yet routed in detail | `lane_slice_route` |
+| Lane slice setup slack, routed | sign-off at 0 | seventh pass: -19.0 ps and hold -7.0 ps on the extracted detailed route, 25 markers; its repair on the routed wires stops in its route (DRT-1231), open; fifth pass: -51.2 ps extracted, -33.1 ps after its repair | `lane_slice_route` |
 | Control setup slack after placement | -59 ps | -26.2 ps from `scan_en` with ideal clocks, -3.1 ps between registers (upright memories, run 11) | `control_route` |
-| Control setup slack, routed | sign-off at 0 | run 12: -48.0 ps on the extracted detailed route, -20.7 ps after the repair on it (-14.1 ps between registers), sign-off -18.9 ps at SS; run 13: -75.2 ps extracted, repair not ended | `control_route` runs 12 and 13 |
+| Control setup slack, routed | sign-off at 0 | run 15: routed clean, -23.2 ps between registers and hold -7.8 ps extracted (-67.4 ps from `scan_en`, which only the flow times), repair not ended; run 12: sign-off -18.9 ps at SS | `control_route` runs 12 and 15 |
 | Top setup slack after global route | sign-off at 0 | -22.4 ps on stand-in views of the globally routed partitions (`scan_in` into slice 3), no overflow; not yet built on the routed views | `vdsp_route` |
 | Lane slice utilization | 47% | 47.0% after global route | `lane_slice_route` |
-| Control utilization | 54% | 20.2% routed, missed: its height is set by the upright instruction memories | `control_route` |
-| SLVT share of cells | at most 35% | slice 13.9%, control 7.2% after global route; top 31.4% placed on stand-in views | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Clock skew at SS | | slice 151.8 ps, control 108.9 ps on extracted detailed routes (fifth pass, run 12); with registers fixed with the tree, slice 35.4 ps after the tree and 51.8 ps on its global route, control 53.4, 91.0 and 134.7 ps extracted | `lane_slice_route` fifth and seventh passes, `control_route` runs 12 and 13 |
+| Control utilization | 54% | 19.7% on run 15's global route, missed: its height is set by the upright instruction memories | `control_route` |
+| SLVT share of cells | at most 35% | slice 12.8%, control 8.3% after global route; top 31.4% placed on stand-in views | `lane_slice_route`, `control_route`, `vdsp_route` |
+| Clock skew at SS / FF | | on extracted detailed routes: slice 57.5 / 44.4 ps (seventh pass, 151.8 ps at SS on the fifth), control 54.6 / 39.4 ps (run 15, with the store queue's clock gates split; 134.7 / 143.2 ps on run 13) | `lane_slice_route` seventh pass, `control_route` run 15 |
 | Outline | about 2.5 to 1 | 644.8 x 266.0 um (2.42 to 1) in the top's floorplan on the routed partitions' outlines, fixed with the RTL (specification, Floorplan) | `vdsp_route` |
 | Channels between partitions | at most 12 um | 11.88, 11.88, 11.88; north 11.88 | top trial floorplan |
 | Static IR drop | 0.6% a partition, 2.4% top | not measured yet | |
-| Placed cells | about 139,000 | about 222,000 (4 x 46,479 + 36,357 after global route, about 13,000 top), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
+| Placed cells | about 139,000 | about 235,000 (4 x 46,737 + 34,214 after global route, 13,896 top on stand-in views), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
 | Whole sign-off at every level | SIGNOFF PASS | control: structure, slack, electrical and clocks fail, DRC not ended; slice: LVS (29 shorts) and structure fail, not ended; top not run | `control_route` run 12 |
 
 ## Status
@@ -74,32 +74,36 @@ detailed-route, repair and sign-off figures stand in the table above and in
 `rtl/`: later RTL changes need a reason from a report, a review or a failing
 test, and the specification's Floorplan section gives the measured outlines.
 
-The latest pass, on a new machine, rebuilt every stage from the committed
-scripts and repeated the earlier figures exactly at the same thread counts.
-It then changed the clock trees, after reading where their skew came from:
-the tree builder had given control's store-queue leaves registers up to
-237 um apart (clock slew to 189 ps at TT, against 60 ps), so wide leaves are
-now split; the legalization after the tree's repair had moved registers off
-their leaves for hold buffers, so registers and clock cells are now fixed in
-place after the balancing (the slice's tree then reads +1.4 ps of setup,
-+6.0 ps of hold and 35.4 ps of skew, against -12.4, -4.6 and 57.5 ps); and
-the clock nets' global routes, which the placement estimate does not see,
-add 38 to 70 ps of skew. Balancing the tree again on its global routes was
-tried on both partitions and taken out: the stage's last full route routes
-the clock nets anew, and on the slice the incremental route between passes
-ended congested. Sign-off's functional mode now holds `scan_en`
-and `test_mode` at 0, and the AXI4 and partition port bits that six lanes
-leave constant or unread are listed with their reasons. The partitions'
-detailed routes and sign-off runs on these trees, and the top on their
-views, come next.
+The pass before this one, on a new machine, rebuilt every stage from the
+committed scripts and repeated the earlier figures exactly at the same thread
+counts, then fixed registers and clock cells in place after the tree's
+balancing and split wide clock leaves. Sign-off's functional mode holds
+`scan_en` and `test_mode` at 0, and the AXI4 and partition port bits that six
+lanes leave constant or unread are listed with their reasons.
+
+The latest pass found where control's skew came from: the store queue's seven
+widest clock gates each drove registers spread over 260 to 340 um, and the
+tree under each one gate carried the clock across the partition on long
+upper nets, whose wire delay a tree balanced at SS cannot match at FF. Those
+gates are now split after global placement into copies at the centres of
+their registers (sign-off's equivalence check passed them), and control's
+skew on its extracted detailed route fell from 134.7 / 143.2 ps to
+54.6 / 39.4 ps at SS / FF, with -23.2 ps between registers and -7.8 ps of
+hold. The slice's seventh pass reads -19.0 ps and -7.0 ps of hold on its
+extracted detailed route (-51.2 ps on the fifth). The repair on the routed
+wires then stopped in its route on both partitions on a scan pin without an
+access point (DRT-1231); a retry in the same session started from the
+router's stale state and did not converge, and clearing the new cells' sides
+did not stop it on the slice. That repair, the final layouts, the whole
+sign-off runs on them and the top on their views are the next work.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written; DR-14 to DR-19 found after the first review |
 | RTL and bench | complete; partition inputs registered before every enable; ring registers reset from the hold register; frozen at `6daaf05` |
 | Mutants and coverage | in CI; control survivor 91 open |
-| Lane slice | fifth pass: detailed route ended with 6 markers (-51.2 ps extracted), repair on the routed wires left 340 markers (-33.1 ps), fill, GDS and views written, whole sign-off run not ended; seventh pass (registers fixed with the tree): +1.4 ps after the tree, +11.5 ps and hold +1.7 ps on its global route without overflow, not yet routed in detail |
-| Control | run 12: routed clean, -20.7 ps after the repair on extracted wires, GDS and views written, whole sign-off run with structure, slack, electrical and clocks failing and every other check that ended passing, DRC not ended; run 13 (wide leaves split, registers fixed): -0.1 ps after the tree, -29.1 ps on its global route, routed clean but -75.2 ps and hold -36.3 ps extracted (skew 134.7 ps), repair on the routed wires not ended at this commit; run 14, the same tree: -15.7 ps on its global route |
+| Lane slice | seventh pass (registers fixed with the tree): +11.5 ps and no overflow on its global route, -19.0 ps, hold -7.0 ps and 25 markers on its extracted detailed route; its repair on the routed wires stops in its route (DRT-1231); fifth pass: GDS and views written, sign-off not ended |
+| Control | run 15 (store-queue clock gates split): +2.0 ps after the tree, -27.1 ps on its global route (-11.0 ps between registers), routed clean with -23.2 ps between registers and skew 54.6 ps extracted; repair on the routed wires not ended; run 12: GDS, views and a whole sign-off run with structure, slack, electrical and clocks failing |
 | Top | trial on stand-in views: placed at +69.6 ps, clock tree -3.8 ps, global route -22.4 ps without overflow (`vdsp_route`); not yet built on the routed views |
 | Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); reset and scan shift pass, flat timing and targets fail until every level is routed |
 | Whole sign-off, RTL freeze | control run in full (open items listed); slice and top open; RTL frozen at `6daaf05`, outlines in the specification |
