@@ -786,3 +786,8 @@ iteration on a scan enable without an access point::
 The retry within the session (see ``lane_slice_route``) began at 8,135 markers instead of
 5,358 and was stopped with the slice's. The repair now legalizes its new and resized cells a
 site clear of every other cell (commit ``32cd5dc``), and was started again.
+
+With the new cells a site clear of the rest, control's repair route stopped again in its second
+iteration at the same pin (``u_load.return_data[176]``, scan enable), after 5,065 markers in
+its first. The padding was taken out again; as on the slice (``lane_slice_route``), the retry
+has to start a new session from the unrouted database.

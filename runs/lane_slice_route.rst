@@ -423,3 +423,7 @@ So the router meets the pin when it rips up that net's old wires in a marker's t
 pin's access is then blocked by other nets' old wires, not by a new cell: the first retry,
 which took the wires off the 35 nets around it, did route that pin. The retry must start a new
 session from the unrouted database, which the next pass writes.
+
+Control's repair route, with the same padding, stopped again at its scan enable too
+(``u_load.return_data[176]``, in its second iteration), so the padding was taken out again,
+and the repair stage is as it was at the start of this pass.

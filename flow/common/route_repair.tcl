@@ -43,20 +43,10 @@ repair_design {*}$repair_design_args
 repair_timing -setup -repair_tns 100 -sequence "vt_swap,sizeup,swap"
 repair_timing -hold -hold_margin $hold_margin
 
-# Legalize the new and resized cells only, a site clear of every other cell. A new cell that
-# abuts an unchanged one can leave one of its pins without an access point, and the router
-# then stops (DRT-1231 on scan pins of registers beside hold buffers, on both partitions).
+# Legalize the new and resized cells only.
 set locked [lock_unchanged $cells_before]
-set changed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isCore] && [$inst getPlacementStatus] eq "PLACED"} {
-    dpl::set_padding_inst $inst 1 1
-    incr changed
-  }
-}
 detailed_placement
 unlock_cells $locked
-puts "repair: $changed new, resized or moved cells legalized a site clear of the rest"
 check_placement -verbose
 global_connect
 check_supplies {VDD VSS}
