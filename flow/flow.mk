@@ -87,7 +87,7 @@ $(BUILD)/5_3_drt.key: FORCE $(BUILD)/5_2_grt.key | $(LOGS) $(BUILD)/reports
 	  flow/common/routing.tcl flow/common/tree.tcl flow/common/report.tcl flow/$(LEVEL)/clock.tcl \
 	  flow/$(LEVEL)/route.tcl $(SESSION) $(CONSTRAINTS)
 $(BUILD)/5_4_repair.key: FORCE $(BUILD)/5_3_drt.key | $(LOGS) $(BUILD)/reports
-	@$(KEY) $@ $(BUILD)/5_3_drt.key flow/common/route_repair.tcl flow/common/reroute.tcl flow/common/extract.tcl \
+	@$(KEY) $@ $(BUILD)/5_3_drt.key flow/common/route_repair.tcl flow/common/route_retry.tcl flow/common/reroute.tcl flow/common/extract.tcl \
 	  flow/common/routing.tcl flow/common/tree.tcl flow/common/report.tcl flow/$(LEVEL)/clock.tcl \
 	  flow/$(LEVEL)/route.tcl $(SESSION) $(CONSTRAINTS)
 $(BUILD)/6_final.key: FORCE $(BUILD)/5_4_repair.key | $(LOGS) $(BUILD)/reports
@@ -126,8 +126,17 @@ $(BUILD)/5_2_grt.odb: $(BUILD)/5_2_grt.key $(BUILD)/5_1_cts.odb
 	@$(RUN) $(LOGS)/5_2_grt.log -- $(OPENROAD) flow/common/global_route.tcl
 $(BUILD)/5_3_drt.odb: $(BUILD)/5_3_drt.key $(BUILD)/5_2_grt.odb
 	@$(RUN) $(LOGS)/5_3_drt.log -- $(OPENROAD) flow/common/detail_route.tcl
+# A detailed route that stops on a pin without an access point names the pin's cell in
+# 5_4_stopped.txt, and a new session routes again with the wires off around every such cell,
+# as long as each attempt names a new one.
 $(BUILD)/5_4_repair.odb: $(BUILD)/5_4_repair.key $(BUILD)/5_3_drt.odb
-	@$(RUN) $(LOGS)/5_4_repair.log -- $(OPENROAD) flow/common/route_repair.tcl
+	@rm -f $(BUILD)/5_4_stopped.txt
+	@$(RUN) $(LOGS)/5_4_repair.log -- $(OPENROAD) flow/common/route_repair.tcl || \
+	for attempt in 1 2 3 4; do \
+	  stopped=$$(cat $(BUILD)/5_4_stopped.txt 2>/dev/null | wc -l); \
+	  [ $$stopped -ge $$attempt ] || exit 1; \
+	  $(RUN) $(LOGS)/5_4_retry_$$attempt.log -- $(OPENROAD) flow/common/route_retry.tcl && exit 0; \
+	done; exit 1
 $(BUILD)/6_final.odb: $(BUILD)/6_final.key $(BUILD)/5_4_repair.odb
 	@$(RUN) $(LOGS)/6_final.log -- $(OPENROAD) flow/common/finish.tcl
 

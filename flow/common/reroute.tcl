@@ -158,3 +158,76 @@ proc unroute_neighbours {before} {
   puts "reroute: $changed new, resized or moved cells, wires taken off $unrouted nets of them and their row neighbours"
   return $unrouted
 }
+
+# Take the wires off every net of a cell and of the cells within half a micron of it, in its
+# own row and the rows above and below, and return their number.
+proc unroute_around {inst} {
+  set block [ord::get_db_block]
+  set gap [ord::microns_to_dbu 0.5]
+  set box [$inst getBBox]
+  set nets {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $gap || [$other_box xMin] > [$box xMax] + $gap
+        || [$other_box yMax] < [$box yMin] - $gap || [$other_box yMin] > [$box yMax] + $gap} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set unrouted 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  return $unrouted
+}
+
+# Route the repaired database in detail, save it and report on its extracted wires. Where the
+# router stops on a pin without an access point (DRT-1231), the pin's cell is added to
+# 5_4_stopped.txt before the stage fails, so that route_retry.tcl can start a new session from
+# 5_4_unrouted.odb with the wires off around it. The router keeps its own copy of the design
+# within a session, and a retry there started from its stale state and did not converge.
+proc finish_repair_route {overflow} {
+  set out $::out
+  set drc_report $out/reports/5_4_repair_drc.rpt
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 \
+    -droute_end_iter $::route_repair_iterations} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    if {[regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $log -> name]} {
+      set file [open $out/5_4_stopped.txt a]
+      puts $file $name
+      close $file
+      puts "repair: no access point on a pin of $name, added to $out/5_4_stopped.txt"
+    }
+    error $message
+  }
+  set markers [route_markers $drc_report]
+  puts "repair: $markers violations left"
+  if {[check_antennas -report_file $out/reports/5_4_repair_antennas.rpt]} {
+    error "repair: antenna violations, see $out/reports/5_4_repair_antennas.rpt"
+  }
+  save_stage 5_4_repair
+
+  # report on the extracted routes
+  extract_routed $out/5_4_repair.spef
+  set figures [dict merge [timing_figures 5_4_repair] [block_figures] [clock_figures clk]]
+  dict set figures overflow $overflow
+  dict set figures drc_markers $markers
+  write_figures 5_4_repair $figures
+
+  # Markers left here go on to the fill and GDS, where the sign-off's DRC check counts them, and
+  # into the figures above; a first pass to GDS keeps going with them.
+  if {$markers > 0} {
+    puts "repair: WARNING $markers violations left, see $drc_report"
+  }
+}

@@ -61,24 +61,8 @@ set overflow [route_overflow -end_incremental -congestion_report_file $out/repor
 if {$overflow > 0} {
   error "repair: $overflow overflow, see $out/reports/5_4_repair_congestion.rpt"
 }
-set drc_report $out/reports/5_4_repair_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_repair_iterations
-set markers [route_markers $drc_report]
-puts "repair: $markers violations left"
-if {[check_antennas -report_file $out/reports/5_4_repair_antennas.rpt]} {
-  error "repair: antenna violations, see $out/reports/5_4_repair_antennas.rpt"
-}
-save_stage 5_4_repair
 
-# report on the extracted routes
-extract_routed $out/5_4_repair.spef
-set figures [dict merge [timing_figures 5_4_repair] [block_figures] [clock_figures clk]]
-dict set figures overflow $overflow
-dict set figures drc_markers $markers
-write_figures 5_4_repair $figures
-
-# Markers left here go on to the fill and GDS, where the sign-off's DRC check counts them, and
-# into the figures above; a first pass to GDS keeps going with them.
-if {$markers > 0} {
-  puts "repair: WARNING $markers violations left, see $drc_report"
-}
+# Keep the database as it stands before the detailed route, so that a new session can take the
+# wires off around a pin where the router stops and route again (flow/common/route_retry.tcl).
+write_db $out/5_4_unrouted.odb
+finish_repair_route $overflow
