@@ -427,3 +427,11 @@ session from the unrouted database, which the next pass writes.
 Control's repair route, with the same padding, stopped again at its scan enable too
 (``u_load.return_data[176]``, in its second iteration), so the padding was taken out again,
 and the repair stage is as it was at the start of this pass.
+
+The repair stage now writes ``5_4_unrouted.odb`` before its detailed route, and a stop on a pin
+without an access point names the pin's cell in ``5_4_stopped.txt``. make then runs
+``flow/common/route_retry.tcl`` in a new session from that database, with the wires off around
+every named cell, up to four times while each attempt names a new cell (commit ``77ffcb6``).
+On the slice the first attempt stopped at the same scan enable after 17 minutes, and the retry
+session read the 429,293 route guides from the database, took the wires off 35 nets around the
+register and began its route; it had not ended at this commit, nor had control's repair.

@@ -94,7 +94,9 @@ extracted detailed route (-51.2 ps on the fifth). The repair on the routed
 wires then stopped in its route on both partitions on a scan pin without an
 access point (DRT-1231); a retry in the same session started from the
 router's stale state and did not converge, and clearing the new cells' sides
-did not stop it on either partition. That repair, the final layouts, the whole
+did not stop it on either partition. The repair now retries in a new session
+from the database written before its route, with the wires off around each
+stopped pin (first seen to start on the slice, not yet seen to end). That repair, the final layouts, the whole
 sign-off runs on them and the top on their views are the next work.
 
 | Item | State |
