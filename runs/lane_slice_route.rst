@@ -434,4 +434,6 @@ without an access point names the pin's cell in ``5_4_stopped.txt``. make then r
 every named cell, up to four times while each attempt names a new cell (commit ``77ffcb6``).
 On the slice the first attempt stopped at the same scan enable after 17 minutes, and the retry
 session read the 429,293 route guides from the database, took the wires off 35 nets around the
-register and began its route; it had not ended at this commit, nor had control's repair.
+register and routed past it: its first iteration ended with 4,302 markers (6,512 in the
+retry within one session, 8,969 on the fifth pass's repair). Its later iterations, and control's
+repair, had not ended at this commit.

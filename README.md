@@ -96,7 +96,8 @@ access point (DRT-1231); a retry in the same session started from the
 router's stale state and did not converge, and clearing the new cells' sides
 did not stop it on either partition. The repair now retries in a new session
 from the database written before its route, with the wires off around each
-stopped pin (first seen to start on the slice, not yet seen to end). That repair, the final layouts, the whole
+stopped pin; on the slice it routed past the stopped pin and ended its first
+iteration with 4,302 markers, and had not ended at this commit. That repair, the final layouts, the whole
 sign-off runs on them and the top on their views are the next work.
 
 | Item | State |
