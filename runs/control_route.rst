@@ -791,3 +791,48 @@ With the new cells a site clear of the rest, control's repair route stopped agai
 iteration at the same pin (``u_load.return_data[176]``, scan enable), after 5,065 markers in
 its first. The padding was taken out again; as on the slice (``lane_slice_route``), the retry
 has to start a new session from the unrouted database.
+
+Run 15's repair routed in a new session
+---------------------------------------
+
+The repair stage now writes its database before the detailed route, and a new session routes
+again from it with the wires off around each recorded pin's cell (``route_retry.tcl``). The
+repair's first session stops at the same pin at a fixed thread count, so the retry was started
+directly from run 15's unrouted repair database with that pin's cell
+(``u_load.return_data[176]``) recorded, which is the step that ``make`` takes after the stop.
+The wires came off 12 nets around the register, and the route went past the pin and ended clean
+after five iterations (5,392, 494, 272, 11 and 0 markers; 39 minutes of route at seven threads,
+45 minutes for the session), with no antenna violation.
+
+.. list-table:: Repair on the routed wires and final layout, extracted (commit ``846fa05``)
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Between registers (ps)
+     - Hold (ps)
+     - Skew SS / FF (ps)
+     - Cells
+     - Markers
+   * - Detailed route
+     - -67.4
+     - -23.2
+     - -7.8
+     - 54.6 / 39.4
+     - 34,214
+     - 0
+   * - Repair, routed
+     - -9.2
+     - +1.0
+     - +3.0
+     - 54.9 / 39.6
+     - 34,470
+     - 0
+
+The worst setup path left is an input, ``st_s0_data[16]`` into ``u_store.staged_data[16]``
+(-9.2 ps, -15.7 ps in all at SS), under the flow's port budget; between registers every path
+meets timing, and hold meets at FF by 3.0 ps. The ``scan_en`` paths into the store queue's scan
+enables, -67.4 ps before, are met after the repair's resizing. Fill, GDS (154 cells; the
+instruction memories stay black boxes) and the partition views (abstract, and Liberty at SS,
+TT and FF, each in a session of its own) were then written from it, and the whole sign-off run
+started on that final layout.

@@ -61,3 +61,5 @@ control_route,control,5_1_cts,2.0,0.0,5.3,,,5041.7,19.58,33902,2026-12-21,3b2091
 control_route,control,5_2_grt,-27.1,-510.4,-15.1,0,,5088.6,19.69,34214,2026-12-21,3b20916
 lane_slice_route,lane_slice,5_3_drt,-19.0,-191.3,-7.0,,25,5889.6,47.17,46737,2026-12-21,3b20916
 control_route,control,5_3_drt,-67.4,-3019.0,-7.8,,0,5088.6,19.69,34214,2026-12-21,3b20916
+control_route,control,5_4_repair,-9.2,-15.7,3.0,0,0,5112.1,19.75,34470,2026-12-22,846fa05
+control_route,control,6_final,-9.2,-15.7,3.0,,,5112.1,19.75,34470,2026-12-22,846fa05
