@@ -8,7 +8,7 @@ source flow/common/tree.tcl
 source flow/common/extract.tcl
 source flow/common/netlist.tcl
 source flow/$level/clock.tcl
-open_stage 5_4_repair
+open_stage 5_5_eco
 
 # count the cells and their area before the fill
 set cell_figures [block_figures]
