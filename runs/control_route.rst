@@ -836,3 +836,28 @@ enables, -67.4 ps before, are met after the repair's resizing. Fill, GDS (154 ce
 instruction memories stay black boxes) and the partition views (abstract, and Liberty at SS,
 TT and FF, each in a session of its own) were then written from it, and the whole sign-off run
 started on that final layout.
+
+Run 15's first whole sign-off run and the threshold-swap stage
+--------------------------------------------------------------
+
+Sign-off (``signoff run signoff/control.toml -j 7 --record``, commit ``9cd1343`` databases) on
+that final layout passed 23 checks, among them DRC, LVS, equivalence, the IR drop, the grid,
+the bench, gate-level simulation and coverage. Structure, electrical and clocks now pass, and
+failed only because their pending rows had nothing left to cover, so those rows were removed.
+Slack stayed open with two misses in the functional mode at SS: the output
+``mv_s3_addr_a[0]`` by -11.1 ps and the input ``st_s0_data[16]`` by -0.012 ps; hold met at FF
+by +0.04 ps.
+
+Sign-off places its port budgets at the register whose clock arrival lies nearest the mean,
+measured on its own extraction, and the flow does the same on its own: here the two chose
+registers 9.2 ps apart (``mv_s1_imm[0]`` at 442.0 ps against ``u_store.entry_data[0][248]`` at
+451.3 ps), so the flow read that output at -1.9 ps and the input at -9.2 ps. A new stage after
+the repair (``flow/common/eco.tcl``, commit ``9fa68f3``) swaps threshold flavours only, which
+the kit draws alike but for the implant, aiming 15 ps beyond zero, so that no wire changes and
+no router runs. The resizer's move also took five larger sizes, which the stage puts back; a
+first version that only checked the footprints stopped on them, as meant, and a version that
+swapped outside the global router's incremental mode crashed in the router's net callback.
+Control took 24 swaps (SLVT 8.28% of cells): -3.3 ps from ``scan_en`` into a clock gate's scan
+enable, which only the flow's constraints time, +16.1 ps between registers, and hold +3.0 ps;
+on the final layout's extraction -1.9 ps and hold +2.5 ps. The views were written again and
+the second whole sign-off run started on them.

@@ -437,3 +437,47 @@ session read the 429,293 route guides from the database, took the wires off 35 n
 register and routed past it: its first iteration ended with 4,302 markers (6,512 in the
 retry within one session, 8,969 on the fifth pass's repair). Its later iterations, and control's
 repair, had not ended at this commit.
+
+That retry stopped in its second iteration at another register's scan input::
+
+   [ERROR DRT-1231] Pin u_lrb.entries\[2\]\[75\]$_DFFE_PP_/SI does not have access point
+
+and named its cell, and the second retry, with the wires off 35 nets around the first register
+and 76 around the second, routed on to the end of its 22 iterations (121 minutes at eight
+threads). The router's source shows where the stop comes from: a worker that finds an old
+wire ending on a pin inside its tile takes that pin in, and stops if none of the pin's access
+points, as this session's pin access computes them, lies inside the tile. A new session
+computes the access points afresh, so an old wire may end where no access point now stands.
+Taking the wires off around the pin's cell removes the old ends.
+
+.. list-table:: Repair on the routed wires, second retry (commit ``846fa05``)
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 3
+     - 7
+     - 13
+     - 17
+     - 22
+   * - Markers
+     - 5,093
+     - 900
+     - 419
+     - 266
+     - 67
+     - 39
+     - 17
+
+The 17 markers left (10 metal spacing, 7 shorts, mostly signal wires against the supply rails
+on M3) all lie between x = 110 and 121 um and y = 117 and 122 um, at the control port window
+on the north edge, where the fourth and fifth passes also left theirs.
+
+On the extracted wires the repaired slice reads -33.1 ps of setup (-646.5 ps in all) and
++4.9 ps of hold at FF, with skew 57.7 ps at SS and 44.0 ps at FF, for 46,843 cells: hold is
+met, but setup is 14 ps worse than on the detailed route before the repair (-19.0 ps). Every
+one of the worst paths runs from ``move_imm[0]`` through the move decode into the scratchpad
+SRAMs' controls and the flag registers: the 1,700 nets routed again around the repair's cells
+took longer detours than their first routes. The threshold-swap stage on the routed database
+(``flow/common/eco.tcl``, commit ``9fa68f3``) runs next, before fill, GDS and views.
