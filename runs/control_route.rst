@@ -852,7 +852,7 @@ Sign-off places its port budgets at the register whose clock arrival lies neares
 measured on its own extraction, and the flow does the same on its own: here the two chose
 registers 9.2 ps apart (``mv_s1_imm[0]`` at 442.0 ps against ``u_store.entry_data[0][248]`` at
 451.3 ps), so the flow read that output at -1.9 ps and the input at -9.2 ps. A new stage after
-the repair (``flow/common/eco.tcl``, commit ``9fa68f3``) swaps threshold flavours only, which
+the repair (``flow/common/eco.tcl``, commits ``9fa68f3`` and ``60851d0``) swaps threshold flavours only, which
 the kit draws alike but for the implant, aiming 15 ps beyond zero, so that no wire changes and
 no router runs. The resizer's move also took five larger sizes, which the stage puts back; a
 first version that only checked the footprints stopped on them, as meant, and a version that
@@ -861,3 +861,21 @@ Control took 24 swaps (SLVT 8.28% of cells): -3.3 ps from ``scan_en`` into a clo
 enable, which only the flow's constraints time, +16.1 ps between registers, and hold +3.0 ps;
 on the final layout's extraction -1.9 ps and hold +2.5 ps. The views were written again and
 the second whole sign-off run started on them.
+
+The second sign-off run was stopped after its LVS check found 70 of 35,353 nets open, each at
+a cell that the threshold-swap stage had swapped or put back (``output11532``, ``input10423``
+and others): that stage ended the global router's incremental mode after the swaps, and its end
+routed the swapped cells' nets again and took their detailed wires off (70 nets without wires in
+``5_5_eco.odb``, none in ``5_4_repair.odb``, counted in a scratch session). A swap alone keeps
+the wires (a scratch session swapped ``output11532`` and read its net's wire afterwards). The
+stage now fails if the number of nets with wires changes, and it did, on both partitions, with
+the mode left open (35,151 nets with wires before, 35,081 after on control): the resizer's own
+timing updates route the changed nets too. So the stage now makes its own swaps: while the
+worst setup path at SS lies within 15 ps, every cell on its data path with an SLVT flavour takes
+it (an endpoint with none left is passed over), and then, since sign-off read hold 3 ps below
+the flow, every swapped cell on a path below 3 ps of hold at FF takes its own master again.
+
+On control that took 56 paths and 163 swaps, 6 of them taken back for hold: +6.6 ps (the inputs
+``st_s0_data[33]`` and ``[35]`` into the store staging registers, with no cell left to swap),
++16.2 ps between registers, hold +3.0 ps, SLVT 8.66% of cells, and every net kept its wires.
+Fill, GDS, views and the whole sign-off run followed on it.

@@ -480,4 +480,4 @@ met, but setup is 14 ps worse than on the detailed route before the repair (-19.
 one of the worst paths runs from ``move_imm[0]`` through the move decode into the scratchpad
 SRAMs' controls and the flag registers: the 1,700 nets routed again around the repair's cells
 took longer detours than their first routes. The threshold-swap stage on the routed database
-(``flow/common/eco.tcl``, commit ``9fa68f3``) runs next, before fill, GDS and views.
+(``flow/common/eco.tcl``, commits ``9fa68f3`` and ``60851d0``) runs next, before fill, GDS and views.
