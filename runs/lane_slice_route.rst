@@ -481,3 +481,11 @@ one of the worst paths runs from ``move_imm[0]`` through the move decode into th
 SRAMs' controls and the flag registers: the 1,700 nets routed again around the repair's cells
 took longer detours than their first routes. The threshold-swap stage on the routed database
 (``flow/common/eco.tcl``, commits ``9fa68f3`` and ``60851d0``) runs next, before fill, GDS and views.
+
+The threshold-swap stage, in its first version (the resizer's own move), took the slice to
++15.1 ps with 28 swaps, but the resizer's timing updates took the wires off 70 nets (46,951
+nets with wires after, 47,021 before), which the stage's own check then stopped on; see
+``control_route`` for the cause. With the stage's own swaps (commit ``60851d0``), four paths and
+51 swaps took the slice from -33.1 ps to +18.3 ps at SS (every worst path shares the
+``move_imm`` decode's buffer tree), with hold unchanged at +4.9 ps at FF, SLVT 12.86% of cells,
+and every net's wires kept. Fill, GDS, views and the slice's whole sign-off run followed.
