@@ -178,10 +178,13 @@ CHECKED ?= $(BUILD)/4_3_place.odb
 check-floorplan: $(CHECKED)
 	@$(ODB_PYTHON) scripts/check_floorplan.py --level $(LEVEL) $(CHECKED)
 
-# small layout picture of the placed level for the run records
-layout-png: $(BUILD)/4_3_place.odb
-	@$(ODB_PYTHON) scripts/layout_geometry.py $(BUILD)/4_3_place.odb $(BUILD)/4_3_place.json
-	@$(PYTHON_EXE) scripts/layout_png.py $(BUILD)/4_3_place.json runs/$(LEVEL)_place.png --width 640
+# small layout picture of the placed level, or of the final layout with LAYOUT_STAGE=6_final,
+# for the run records
+LAYOUT_STAGE ?= 4_3_place
+LAYOUT_NAME := $(if $(filter 6_final,$(LAYOUT_STAGE)),final,place)
+layout-png: $(BUILD)/$(LAYOUT_STAGE).odb
+	@$(ODB_PYTHON) scripts/layout_geometry.py $(BUILD)/$(LAYOUT_STAGE).odb $(BUILD)/$(LAYOUT_STAGE).json
+	@$(PYTHON_EXE) scripts/layout_png.py $(BUILD)/$(LAYOUT_STAGE).json runs/$(LEVEL)_$(LAYOUT_NAME).png --width 640
 
 # CI: the lane slice through global placement and stitching, held to its floorplan
 ci-place:

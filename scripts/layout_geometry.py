@@ -18,14 +18,14 @@ def main(source, target):
               "macros": [], "cells": [], "spares": [], "pins": [], "straps": [],
               "dbu": block.getDbUnitsPerMicron()}
 
-    # cells, macros and spares
+    # cells, macros and spares; taps and fillers are left out
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock():
             shapes["macros"].append(box(inst.getBBox()))
         elif inst.getName().startswith("spare_"):
             shapes["spares"].append(box(inst.getBBox()))
-        elif master.getType() != "CORE_WELLTAP":
+        elif master.getType() not in ("CORE_WELLTAP", "CORE_SPACER"):
             shapes["cells"].append(box(inst.getBBox()))
 
     # signal pins and the M6 supply straps
