@@ -13,16 +13,20 @@ source flow/common/reroute.tcl
 source flow/$level/clock.tcl
 source flow/$level/route.tcl
 open_stage 5_4_repair
-set ::clock_tree_built 1
-read_constraints
+
+# The constraints place the port budgets at the register whose clock arrival lies nearest the
+# mean, measured when they are read, so the extraction comes first. Read before it, as the stages
+# up to the repair do, the choice rests on unwired clock nets: on control run 15 the flow's
+# register sat 9.2 ps later than sign-off's, and on the slice's seventh pass an input that the
+# flow met read -6.4 ps in sign-off.
 foreach corner $stage_corners {
   read_spef -corner $corner $out/5_4_repair.spef
 }
+set ::clock_tree_built 1
+read_constraints
 
-# Sign-off places its port budgets at the register whose clock arrival lies nearest the mean,
-# measured on its own extraction, and the flow does the same on its own. On control run 15 the
-# two picked registers 9.2 ps apart, so an output that the flow read at -1.9 ps read -11.1 ps in
-# sign-off, and an input at -9.2 ps read 0.0 ps. The swaps aim 15 ps beyond zero to cover that.
+# The swaps aim 15 ps beyond zero, for the rest of the difference between the flow's and
+# sign-off's timing: sign-off also weighs the TT corner in that choice.
 set eco_setup_margin 15
 
 # Return the number of signal nets with detailed wires.

@@ -31,10 +31,10 @@ save_stage 6_final
 write_def $out/6_final.def
 write_verilog -remove_cells [physical_only_masters] $out/6_final.v
 
-# report on extracted parasitics
+# report on extracted parasitics, read before the constraints place the port budgets
+extract_routed $out/6_final.spef
 set ::clock_tree_built 1
 read_constraints
 check_constraints
-extract_routed $out/6_final.spef
 set figures [dict merge [timing_figures 6_final] $cell_figures [clock_figures clk]]
 write_figures 6_final $figures
