@@ -879,3 +879,20 @@ On control that took 56 paths and 163 swaps, 6 of them taken back for hold: +6.6
 ``st_s0_data[33]`` and ``[35]`` into the store staging registers, with no cell left to swap),
 +16.2 ps between registers, hold +3.0 ps, SLVT 8.66% of cells, and every net kept its wires.
 Fill, GDS, views and the whole sign-off run followed on it.
+
+The second whole sign-off run on that layout passed setup in both modes, and found hold at FF
+missed by 0.19 ps at one input (``st_s2_data[24]`` into ``u_store.staged_data[216]``); it was
+stopped after its slack check for the change below, with LVS, equivalence, electrical, clocks
+and the rest of its checks up to then passing.
+
+The slice's sign-off run on its own threshold-swapped layout (``lane_slice_route``) missed
+setup at an input by 6.4 ps that the flow read as met by more than 18 ps. The cause is in the
+flow's order of work: each routed stage read the constraints before the extraction, so
+``at_mean_arrival`` measured the clock tree without its wires when it chose the register at
+which the port budgets sit. Sign-off reads the parasitics first. The ECO and final stages now
+read the extraction first (commit ``d5040e0``); the repair stage before them still reads its
+constraints first, and the ECO stage takes the ports from there.
+
+With the budgets placed on the extracted tree, control's ECO stage took 22 paths and 136 swaps:
++16.2 ps at SS and hold +0.5 ps at FF (its floor is the worst hold before the swaps when that is
+under 3 ps), SLVT 8.60% of cells. Fill, GDS, views and a third whole sign-off run followed.

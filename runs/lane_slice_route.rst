@@ -489,3 +489,22 @@ nets with wires after, 47,021 before), which the stage's own check then stopped 
 51 swaps took the slice from -33.1 ps to +18.3 ps at SS (every worst path shares the
 ``move_imm`` decode's buffer tree), with hold unchanged at +4.9 ps at FF, SLVT 12.86% of cells,
 and every net's wires kept. Fill, GDS, views and the slice's whole sign-off run followed.
+
+The slice's first whole sign-off run on that layout found LVS shorts at three of the 17 route
+markers at the control port window (``VSS`` to ``_01284_``, ``_03558_`` and ``_03562_``;
+``net13312`` to ``net15739``; ``net15176`` to ``net16196``), and setup at SS missed at three
+inputs by up to 6.4 ps (``mv_dst[11]`` into ``move_dst[11]``, through five hold buffers), where
+the flow read more than +18 ps. The flow's routed stages read their constraints before the
+extraction, so the register at which the port budgets sit was chosen on a clock tree without
+wires: sign-off's register (``c_magnitude[17]`` of lane 0) sits at 381.7 ps at SS, while the
+flow's mean register arrival is 351.9 ps. The run was stopped after its slack check, with
+placement, equivalence, grid, crossings, bench, electrical, parasitics, corners and power
+passing up to then. The ECO and final stages now read the extraction first (commit
+``d5040e0``).
+
+With the budgets placed on the extracted tree, the slice's ECO stage took 72 paths and 127
+swaps, 10 of them taken back for hold: +18.3 ps between registers and hold +3.6 ps at FF, SLVT
+13.02% of cells. Its worst paths, -3.4 ps, run from ``scan_en`` into the scan enables of the
+rotate output registers, which only the flow times at the core clock (sign-off's functional mode
+holds ``scan_en`` at 0, and its shift mode times it at 10 ns); 18 such endpoints have no cell
+left to swap, and the stage spent part of its swaps on them.

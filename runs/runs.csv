@@ -66,3 +66,5 @@ control_route,control,6_final,-9.2,-15.7,3.0,,,5112.1,19.75,34470,2026-12-22,846
 lane_slice_route,lane_slice,5_4_repair,-33.1,-646.5,4.9,0,17,5898.6,47.22,46843,2026-12-22,846fa05
 control_route,control,5_5_eco,6.6,0.0,3.0,,,5112.1,19.75,34470,2026-12-22,60851d0
 lane_slice_route,lane_slice,5_5_eco,18.3,0.0,4.9,,,5898.6,47.22,46843,2026-12-22,60851d0
+control_route,control,5_5_eco,16.2,0.0,0.5,,,5112.1,19.75,34470,2026-12-22,d5040e0
+lane_slice_route,lane_slice,5_5_eco,-3.4,-11.3,3.6,,,5898.6,47.22,46843,2026-12-22,d5040e0
