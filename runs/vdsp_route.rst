@@ -231,3 +231,55 @@ stages for the latest partition. After the global route the four failing paths r
 core clock. The busiest strip crossing carries 995 nets on 1,829 free tracks. The detailed
 route was stopped in its first iteration at 6.5 GB, since the partitions' detailed routes held
 44 GB of the machine's 47, so the top's detailed route, fill and GDS are still untried.
+
+First build on the routed views
+-------------------------------
+
+The top was built again from its link, on the views of the partitions' final layouts (slice
+seventh pass and control run 15, each after its repair on the routed wires and its first
+threshold-swap ECO; abstracts, and Liberty at SS, TT and FF each written in a session of its
+own), at five threads beside the partitions' sign-off runs. The partitions' views were written
+again during its clock tree stage, after the ECO stages moved the port budgets to the extracted
+tree; their abstracts did not change (threshold swaps move no pin), and the stages from the
+global route on read the new timing models.
+
+.. list-table:: Top on the routed views (commit ``d5040e0``)
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Between registers (ps)
+     - Hold (ps)
+     - Cells
+     - Overflow
+     - Minutes
+   * - Placement
+     - -37.1
+     - +719.0
+     - -66.7
+     - 13,888
+     -
+     - 20.4
+   * - Clock tree and repair
+     - -101.5
+     - +324.0
+     - +7.6
+     - 14,404
+     -
+     - 18.4
+   * - Global route and repair
+     - -114.4
+     - +331.8
+     - +6.9
+     - 14,443
+     - 0
+     - 12.0
+
+Every failing path after the global route runs from a ``scan_in`` port into a partition's scan
+input (-114.4 ps from ``scan_in[2]`` into slice 0, whose view sets 114.3 ps of setup at that
+pin), which only the flow's single SDC times at the core clock; the worst functional path meets
+by +147.5 ps (the pass-through reset synchronizer into ``pt_out_data``). On the global route
+``clk`` reaches the partitions and the top's registers at 744.3 ps at SS with 62.6 ps of skew
+(415.0 ps and 23.0 ps at FF), ``pt_clk`` at 481.8 ps with 22.5 ps and ``ring_clk`` at 157.5 ps
+with 15.1 ps. The routed partitions make the top's timing models later than the stand-in views
+did, and the busiest strip crossing carries 595 nets on 1,830 free tracks, without overflow.

@@ -19,7 +19,7 @@ The machine, its encoding, latencies and physical plan are in
 ## Targets and results
 
 Figures come from the runs named beside them, recorded in `runs/runs.csv`
-with the commit they were made on (up to `3b20916`; the latest runs are `lane_slice_route` seventh pass and `control_route` run 15). Placement figures are at
+with the commit they were made on (up to `d5040e0`; the latest runs are `lane_slice_route` seventh pass and `control_route` run 15, each with its repair on the routed wires and threshold-swap ECO, and `vdsp_route` on the routed views). Placement figures are at
 SS with scan flops, clock gates, 5% OCV and 35 ps uncertainty, ideal clocks
 and estimated wires. Routed figures use extracted parasitics. Every figure
 that rests on the SRAMs' typical-only timing, or on a partition's view, is an
@@ -33,18 +33,18 @@ estimate.
 | Coverage of lines and branches | at least 90% | slice 99.7 / 99.5%, control 100 / 100%, top 99.8 / 99.5% | signoff `coverage` in CI |
 | Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | slice 30 / 20, control 30 / 19, top 30 / 20 | signoff `mutants` in CI |
 | Lane slice setup slack after placement | -59 ps | -6.5 ps (fourth pass, slice reshaped to 152.3 x 125.8 um) | `lane_slice_route` |
-| Lane slice setup slack, routed | sign-off at 0 | seventh pass: -19.0 ps and hold -7.0 ps on the extracted detailed route, 25 markers; its repair on the routed wires stops in its route (DRT-1231), open; fifth pass: -51.2 ps extracted, -33.1 ps after its repair | `lane_slice_route` |
+| Lane slice setup slack, routed | sign-off at 0 | seventh pass, final layout: +18.3 ps between registers and hold +3.6 ps extracted after the repair on the routed wires (-33.1 ps) and the threshold-swap ECO (-3.4 ps from `scan_en`, which only the flow times); 17 route markers left at the control port window; sign-off: see the last row | `lane_slice_route` |
 | Control setup slack after placement | -59 ps | -26.2 ps from `scan_en` with ideal clocks, -3.1 ps between registers (upright memories, run 11) | `control_route` |
-| Control setup slack, routed | sign-off at 0 | run 15: routed clean, -23.2 ps between registers and hold -7.8 ps extracted (-67.4 ps from `scan_en`, which only the flow times), repair not ended; run 12: sign-off -18.9 ps at SS | `control_route` runs 12 and 15 |
+| Control setup slack, routed | sign-off at 0 | run 15, final layout: +16.2 ps and hold +0.5 ps extracted after the repair and the threshold-swap ECO, routed clean; its earlier sign-off runs: setup -11.1 ps before the ECO, hold -0.19 ps after the first ECO | `control_route` run 15 |
 | Top setup slack after global route | sign-off at 0 | -22.4 ps on stand-in views of the globally routed partitions (`scan_in` into slice 3), no overflow; not yet built on the routed views | `vdsp_route` |
 | Lane slice utilization | 47% | 47.0% after global route | `lane_slice_route` |
-| Control utilization | 54% | 19.7% on run 15's global route, missed: its height is set by the upright instruction memories | `control_route` |
-| SLVT share of cells | at most 35% | slice 12.8%, control 8.3% after global route; top 31.4% placed on stand-in views | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Clock skew at SS / FF | | on extracted detailed routes: slice 57.5 / 44.4 ps (seventh pass, 151.8 ps at SS on the fifth), control 54.6 / 39.4 ps (run 15, with the store queue's clock gates split; 134.7 / 143.2 ps on run 13) | `lane_slice_route` seventh pass, `control_route` run 15 |
+| Control utilization | 54% | 19.75% on run 15's final layout, missed: its height is set by the upright instruction memories | `control_route` |
+| SLVT share of cells | at most 35% | slice 13.0%, control 8.6% on the final layouts; top 29.8% after its global route on the routed views | `lane_slice_route`, `control_route`, `vdsp_route` |
+| Clock skew at SS / FF | | on the extracted final layouts: slice 57.7 / 44.0 ps (seventh pass; 151.8 ps at SS on the fifth), control 54.9 / 39.6 ps (run 15, with the store queue's clock gates split; 134.7 / 143.2 ps on run 13) | `lane_slice_route` seventh pass, `control_route` run 15 |
 | Outline | about 2.5 to 1 | 644.8 x 266.0 um (2.42 to 1) in the top's floorplan on the routed partitions' outlines, fixed with the RTL (specification, Floorplan) | `vdsp_route` |
 | Channels between partitions | at most 12 um | 11.88, 11.88, 11.88; north 11.88 | top trial floorplan |
 | Static IR drop | 0.6% a partition, 2.4% top | not measured yet | |
-| Placed cells | about 139,000 | about 235,000 (4 x 46,737 + 34,214 after global route, 13,896 top on stand-in views), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
+| Placed cells | about 139,000 | about 236,000 (4 x 46,843 + 34,470 on the final layouts, 14,443 top after its global route), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
 | Whole sign-off at every level | SIGNOFF PASS | control: structure, slack, electrical and clocks fail, DRC not ended; slice: LVS (29 shorts) and structure fail, not ended; top not run | `control_route` run 12 |
 
 ## Status
@@ -90,23 +90,41 @@ their registers (sign-off's equivalence check passed them), and control's
 skew on its extracted detailed route fell from 134.7 / 143.2 ps to
 54.6 / 39.4 ps at SS / FF, with -23.2 ps between registers and -7.8 ps of
 hold. The slice's seventh pass reads -19.0 ps and -7.0 ps of hold on its
-extracted detailed route (-51.2 ps on the fifth). The repair on the routed
-wires then stopped in its route on both partitions on a scan pin without an
-access point (DRT-1231); a retry in the same session started from the
-router's stale state and did not converge, and clearing the new cells' sides
-did not stop it on either partition. The repair now retries in a new session
-from the database written before its route, with the wires off around each
-stopped pin; on the slice it routed past the stopped pin and ended its first
-iteration with 4,302 markers, and had not ended at this commit. That repair, the final layouts, the whole
-sign-off runs on them and the top on their views are the next work.
+extracted detailed route (-51.2 ps on the fifth).
+
+The repair on the routed wires stopped in its route on both partitions on a
+scan pin without an access point (DRT-1231). The router's source shows the
+cause: a new session computes the pins' access points afresh, and an old wire
+may end on a pin where no access point now stands. The repair stage therefore
+writes its database before the route, and a new session routes again from it
+with the wires off around each pin where the router stopped. Control's repair
+then routed clean in five iterations (+1.0 ps between registers, hold
++3.0 ps); the slice's needed two such retries and ended its 22 iterations
+with 17 markers, all at the control port window, and read -33.1 ps, since
+the nets routed again around its new cells took longer detours.
+
+A last stage on the routed database now swaps threshold flavours only, which
+the kit draws alike but for the implant, so that no wire changes and no router
+runs: along each worst setup path within 15 ps, every cell with an SLVT
+flavour takes it, and swaps that take a path's hold below its floor are taken
+back. The resizer's own swap move could not serve, since its timing updates
+took the detailed wires off 70 nets, which the stage's own check caught. A
+stopped sign-off run also showed that the flow's routed stages read their
+constraints before the extraction, so the port budgets sat at a register
+chosen on an unwired clock tree (an input met by 18 ps in the flow missed by
+6.4 ps in sign-off); the ECO and final stages now read the extraction first.
+On the final layouts the slice reads +18.3 ps between registers and hold
++3.6 ps, and control +16.2 ps and hold +0.5 ps. The top was then built on the
+partitions' routed views. The whole sign-off runs on these final layouts,
+and the top's detailed route, are in the table above and below.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written; DR-14 to DR-19 found after the first review |
 | RTL and bench | complete; partition inputs registered before every enable; ring registers reset from the hold register; frozen at `6daaf05` |
 | Mutants and coverage | in CI; control survivor 91 open |
-| Lane slice | seventh pass (registers fixed with the tree): +11.5 ps and no overflow on its global route, -19.0 ps, hold -7.0 ps and 25 markers on its extracted detailed route; its repair on the routed wires stops in its route (DRT-1231); fifth pass: GDS and views written, sign-off not ended |
-| Control | run 15 (store-queue clock gates split): +2.0 ps after the tree, -27.1 ps on its global route (-11.0 ps between registers), routed clean with -23.2 ps between registers and skew 54.6 ps extracted; repair on the routed wires not ended; run 12: GDS, views and a whole sign-off run with structure, slack, electrical and clocks failing |
+| Lane slice | seventh pass (registers fixed with the tree): -19.0 ps and 25 markers on its detailed route; repair on the routed wires after two retries (17 markers at the control port window, -33.1 ps, hold +4.9 ps); threshold-swap ECO +18.3 ps between registers, hold +3.6 ps; final layout, GDS and views written |
+| Control | run 15 (store-queue clock gates split): routed clean, -23.2 ps between registers; repair on the routed wires clean after one retry (+1.0 ps between registers, hold +3.0 ps); threshold-swap ECO +16.2 ps, hold +0.5 ps; final layout, GDS and views written |
 | Top | trial on stand-in views: placed at +69.6 ps, clock tree -3.8 ps, global route -22.4 ps without overflow (`vdsp_route`); not yet built on the routed views |
 | Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); reset and scan shift pass, flat timing and targets fail until every level is routed |
 | Whole sign-off, RTL freeze | control run in full (open items listed); slice and top open; RTL frozen at `6daaf05`, outlines in the specification |
@@ -126,7 +144,7 @@ Nothing of the kit is copied into the repository.
 | `make bench` | The twelve top-level bench runs on the RTL |
 | `make unit` | The unit benches of the slice, control and top |
 | `make place LEVEL=lane_slice` | Synthesis, scan, floorplan, power grid and placement of one level; databases in `build/LEVEL/` |
-| `make route LEVEL=lane_slice` | The same level on through the clock tree, routing, repair and fill to `6_final.odb` and `6_final.gds` |
+| `make route LEVEL=lane_slice` | The same level on through the clock tree, routing, repair on the routed wires, the threshold-swap ECO and fill to `6_final.odb` and `6_final.gds` |
 | `make top-gds` | The top from the partitions' routed views to its GDS |
 | `make own-checks` | The project's own checks: four-state reset simulation (Icarus), scan shift through every chain, flat timing in OpenSTA, and the targets that `signoff` does not measure |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run` at each, then the own checks (hours; outside CI) |
