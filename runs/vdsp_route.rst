@@ -259,7 +259,7 @@ global route on read the new timing models.
      - -66.7
      - 13,888
      -
-     - 20.4
+     - 13.7
    * - Clock tree and repair
      - -101.5
      - +324.0
