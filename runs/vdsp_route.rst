@@ -283,3 +283,10 @@ by +147.5 ps (the pass-through reset synchronizer into ``pt_out_data``). On the 
 (415.0 ps and 23.0 ps at FF), ``pt_clk`` at 481.8 ps with 22.5 ps and ``ring_clk`` at 157.5 ps
 with 15.1 ps. The routed partitions make the top's timing models later than the stand-in views
 did, and the busiest strip crossing carries 595 nets on 1,830 free tracks, without overflow.
+
+The top's detailed route (five threads, beside both partitions' sign-off runs) ended its first
+iteration after 35 minutes with 6,684 markers (441 mm of wire, 202 mm of it on M2): 1,545
+recheck, 1,603 end-of-line keep-out, 1,466 shorts, 935 metal spacing, 667 cut spacing and
+368 end-of-line, spread over M2 to M6. It was stopped in its second iteration so that the
+partitions' sign-off runs could finish within the session, since a stopped route leaves no
+database; its convergence, repair, fill, GDS and sign-off stay open.
