@@ -36,7 +36,7 @@ estimate.
 | Lane slice setup slack, routed | sign-off at 0 | seventh pass, final layout: +18.3 ps between registers and hold +3.6 ps extracted after the repair on the routed wires (-33.1 ps) and the threshold-swap ECO (-3.4 ps from `scan_en`, which only the flow times); 17 route markers left at the control port window; sign-off: see the last row | `lane_slice_route` |
 | Control setup slack after placement | -59 ps | -26.2 ps from `scan_en` with ideal clocks, -3.1 ps between registers (upright memories, run 11) | `control_route` |
 | Control setup slack, routed | sign-off at 0 | run 15, final layout: +16.2 ps and hold +0.5 ps extracted after the repair and the threshold-swap ECO, routed clean; its earlier sign-off runs: setup -11.1 ps before the ECO, hold -0.19 ps after the first ECO | `control_route` run 15 |
-| Top setup slack after global route | sign-off at 0 | -22.4 ps on stand-in views of the globally routed partitions (`scan_in` into slice 3), no overflow; not yet built on the routed views | `vdsp_route` |
+| Top setup slack after global route | sign-off at 0 | on the partitions' routed views: -114.4 ps, all at `scan_in` ports that only the flow times at the core clock (functional paths +147.5 ps), no overflow; detailed route stopped after its first iteration (6,684 markers) | `vdsp_route` |
 | Lane slice utilization | 47% | 47.0% after global route | `lane_slice_route` |
 | Control utilization | 54% | 19.75% on run 15's final layout, missed: its height is set by the upright instruction memories | `control_route` |
 | SLVT share of cells | at most 35% | slice 13.0%, control 8.6% on the final layouts; top 29.8% after its global route on the routed views | `lane_slice_route`, `control_route`, `vdsp_route` |
@@ -125,7 +125,7 @@ and the top's detailed route, are in the table above and below.
 | Mutants and coverage | in CI; control survivor 91 open |
 | Lane slice | seventh pass (registers fixed with the tree): -19.0 ps and 25 markers on its detailed route; repair on the routed wires after two retries (17 markers at the control port window, -33.1 ps, hold +4.9 ps); threshold-swap ECO +18.3 ps between registers, hold +3.6 ps; final layout, GDS and views written |
 | Control | run 15 (store-queue clock gates split): routed clean, -23.2 ps between registers; repair on the routed wires clean after one retry (+1.0 ps between registers, hold +3.0 ps); threshold-swap ECO +16.2 ps, hold +0.5 ps; final layout, GDS and views written |
-| Top | trial on stand-in views: placed at +69.6 ps, clock tree -3.8 ps, global route -22.4 ps without overflow (`vdsp_route`); not yet built on the routed views |
+| Top | on the routed views: placed, clock trees built, global route without overflow (-114.4 ps at `scan_in` ports only); detailed route stopped after its first iteration (6,684 markers); no GDS or sign-off run yet (`vdsp_route`) |
 | Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); reset and scan shift pass, flat timing and targets fail until every level is routed |
 | Whole sign-off, RTL freeze | control run in full (open items listed); slice and top open; RTL frozen at `6daaf05`, outlines in the specification |
 | ECO A and ECO B | not started |
