@@ -508,3 +508,20 @@ swaps, 10 of them taken back for hold: +18.3 ps between registers and hold +3.6 
 rotate output registers, which only the flow times at the core clock (sign-off's functional mode
 holds ``scan_en`` at 0, and its shift mode times it at 10 ns); 18 such endpoints have no cell
 left to swap, and the stage spent part of its swaps on them.
+
+Whole sign-off run on the final layout
+--------------------------------------
+
+``signoff run signoff/lane_slice.toml -j 5 --record`` on the final layout after the ECO stage of
+commit ``d5040e0``::
+
+   SIGNOFF FAIL lane_slice (not signed off): 25 passed; failed: routing, lvs
+
+Slack passed in both modes (setup +17.1 ps at SS, hold +3.6 ps at FF, 18,396 timed endpoints),
+and so did structure, equivalence, electrical, clocks, DRC, IR drop, the grid, bench, gate-level
+simulation, coverage and mutants. Routing failed on the 17 route markers at the control port
+window (10 metal spacing on M3, 7 shorts on M2 and M3, for example ``VDD`` and ``load_data[68]``
+at 110.2, 118.5 um, and ``VSS`` and ``_01284_`` at 118.8, 119.3 um), and LVS on three shorts
+among them. Both now stand in ``signoff/pending`` as ``lane_slice:routing`` and
+``lane_slice:lvs``; their fix is a wider port window or its pins spread in the floorplan, which
+reruns every stage after it.

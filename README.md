@@ -45,7 +45,7 @@ estimate.
 | Channels between partitions | at most 12 um | 11.88, 11.88, 11.88; north 11.88 | top trial floorplan |
 | Static IR drop | 0.6% a partition, 2.4% top | not measured yet | |
 | Placed cells | about 139,000 | about 236,000 (4 x 46,843 + 34,470 on the final layouts, 14,443 top after its global route), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Whole sign-off at every level | SIGNOFF PASS | control: structure, slack, electrical and clocks fail, DRC not ended; slice: LVS (29 shorts) and structure fail, not ended; top not run | `control_route` run 12 |
+| Whole sign-off at every level | SIGNOFF PASS | on the final layouts (databases of commit `d5040e0`): control: slack open (hold -0.19 ps at one input at FF; setup met), every other check that ran passes; slice: LVS (3 shorts) and routing (17 markers) fail, all at the control port window, slack and every other check that ran pass; top not run | `control_route` run 15, `lane_slice_route` seventh pass |
 
 ## Status
 
@@ -127,7 +127,7 @@ and the top's detailed route, are in the table above and below.
 | Control | run 15 (store-queue clock gates split): routed clean, -23.2 ps between registers; repair on the routed wires clean after one retry (+1.0 ps between registers, hold +3.0 ps); threshold-swap ECO +16.2 ps, hold +0.5 ps; final layout, GDS and views written |
 | Top | on the routed views: placed, clock trees built, global route without overflow (-114.4 ps at `scan_in` ports only); detailed route stopped after its first iteration (6,684 markers); no GDS or sign-off run yet (`vdsp_route`) |
 | Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); reset and scan shift pass, flat timing and targets fail until every level is routed |
-| Whole sign-off, RTL freeze | control run in full (open items listed); slice and top open; RTL frozen at `6daaf05`, outlines in the specification |
+| Whole sign-off, RTL freeze | control and slice run in full on their final layouts (open items listed in `signoff/pending`); top open; RTL frozen at `6daaf05`, outlines in the specification |
 | ECO A and ECO B | not started |
 
 ## Using the repository
