@@ -896,3 +896,18 @@ constraints first, and the ECO stage takes the ports from there.
 With the budgets placed on the extracted tree, control's ECO stage took 22 paths and 136 swaps:
 +16.2 ps at SS and hold +0.5 ps at FF (its floor is the worst hold before the swaps when that is
 under 3 ps), SLVT 8.60% of cells. Fill, GDS, views and a third whole sign-off run followed.
+
+Third whole sign-off run, on the final layout
+---------------------------------------------
+
+``signoff run signoff/control.toml -j 5 --record`` on the final layout after the ECO stage of
+commit ``d5040e0``::
+
+   SIGNOFF OPEN control (not signed off): 26 passed; open: slack
+
+Every check but slack passed, among them DRC, routing, LVS, equivalence, structure, electrical,
+clocks, the IR drop, the grid, the bench, gate-level simulation, coverage and mutants. Setup
+met in both modes (+14.5 ps at SS); hold at FF missed by 0.19 ps at one input in both modes
+(``st_s2_data[24]`` into ``u_store.staged_data[216]``), which the flow read at +0.3 ps. The ECO
+stage takes swaps back for hold only where it made them; a swap to a slower flavour on such a
+path, where setup allows, is its next step.
