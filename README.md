@@ -33,9 +33,9 @@ estimate.
 | Coverage of lines and branches | at least 90% | slice 99.7 / 99.5%, control 100 / 100%, top 99.8 / 99.5% | signoff `coverage` in CI |
 | Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | slice 30 / 20, control 30 / 19, top 30 / 20 | signoff `mutants` in CI |
 | Lane slice setup slack after placement | -59 ps | -6.5 ps (fourth pass, slice reshaped to 152.3 x 125.8 um) | `lane_slice_route` |
-| Lane slice setup slack, routed | sign-off at 0 | seventh pass, final layout: +18.3 ps between registers and hold +3.6 ps extracted after the repair on the routed wires (-33.1 ps) and the threshold-swap ECO (-3.4 ps from `scan_en`, which only the flow times); 17 route markers left at the control port window; sign-off: see the last row | `lane_slice_route` |
+| Lane slice setup slack, routed | sign-off at 0 | seventh pass, final layout: +18.3 ps between registers and hold +3.6 ps extracted after the repair on the routed wires (-33.1 ps) and the threshold-swap ECO (-3.4 ps from `scan_en`, which only the flow times); 17 route markers left at the control port window; sign-off: setup +17.1 ps, hold +3.6 ps, met | `lane_slice_route` |
 | Control setup slack after placement | -59 ps | -26.2 ps from `scan_en` with ideal clocks, -3.1 ps between registers (upright memories, run 11) | `control_route` |
-| Control setup slack, routed | sign-off at 0 | run 15, final layout: +16.2 ps and hold +0.5 ps extracted after the repair and the threshold-swap ECO, routed clean; its earlier sign-off runs: setup -11.1 ps before the ECO, hold -0.19 ps after the first ECO | `control_route` run 15 |
+| Control setup slack, routed | sign-off at 0 | run 15, final layout: +16.2 ps and hold +0.5 ps extracted after the repair and the threshold-swap ECO, routed clean; sign-off: setup +14.5 ps, hold -0.19 ps at one input at FF, open | `control_route` run 15 |
 | Top setup slack after global route | sign-off at 0 | on the partitions' routed views: -114.4 ps, all at `scan_in` ports that only the flow times at the core clock (functional paths +147.5 ps), no overflow; detailed route stopped after its first iteration (6,684 markers) | `vdsp_route` |
 | Lane slice utilization | 47% | 47.0% after global route | `lane_slice_route` |
 | Control utilization | 54% | 19.75% on run 15's final layout, missed: its height is set by the upright instruction memories | `control_route` |
@@ -45,7 +45,7 @@ estimate.
 | Channels between partitions | at most 12 um | 11.88, 11.88, 11.88; north 11.88 | top trial floorplan |
 | Static IR drop | 0.6% a partition, 2.4% top | not measured yet | |
 | Placed cells | about 139,000 | about 236,000 (4 x 46,843 + 34,470 on the final layouts, 14,443 top after its global route), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Whole sign-off at every level | SIGNOFF PASS | on the final layouts (databases of commit `d5040e0`): control: slack open (hold -0.19 ps at one input at FF; setup met), every other check that ran passes; slice: LVS (3 shorts) and routing (17 markers) fail, all at the control port window, slack and every other check that ran pass; top not run | `control_route` run 15, `lane_slice_route` seventh pass |
+| Whole sign-off at every level | SIGNOFF PASS | on the final layouts (databases of commit `d5040e0`): control: SIGNOFF OPEN, 26 checks pass, slack open (hold -0.19 ps at one input at FF; setup met); slice: SIGNOFF FAIL, 25 checks pass, LVS (3 shorts) and routing (17 markers) fail, all at the control port window; top not run | `control_route` run 15, `lane_slice_route` seventh pass |
 
 ## Status
 
