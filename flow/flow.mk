@@ -18,7 +18,7 @@ RTL_vdsp := $(RTL_lane_slice) $(sort $(wildcard rtl/control/*.sv)) $(sort $(wild
 SESSION := flow/common/kit.tcl flow/common/open.tcl flow/common/checks.tcl flow/$(LEVEL)/setup.tcl
 CONSTRAINTS := constraints/budgets.tcl constraints/$(LEVEL)/func.sdc /opt/signoff/sdc.tcl
 
-.PHONY: synth floorplan pdn gplace place cts groute droute repair eco final route ci-place check-floorplan \
+.PHONY: synth floorplan pdn gplace place cts groute droute repair clear eco final route ci-place check-floorplan \
   layout-png clean-level FORCE
 .DELETE_ON_ERROR:
 FORCE:
@@ -31,6 +31,7 @@ cts: $(BUILD)/5_1_cts.odb
 groute: $(BUILD)/5_2_grt.odb
 droute: $(BUILD)/5_3_drt.odb
 repair: $(BUILD)/5_4_repair.odb
+clear: $(BUILD)/5_4_clear.odb
 eco: $(BUILD)/5_5_eco.odb
 final: $(BUILD)/6_final.odb
 route: $(BUILD)/6_final.gds
@@ -91,8 +92,12 @@ $(BUILD)/5_4_repair.key: FORCE $(BUILD)/5_3_drt.key | $(LOGS) $(BUILD)/reports
 	@$(KEY) $@ $(BUILD)/5_3_drt.key flow/common/route_repair.tcl flow/common/route_retry.tcl flow/common/reroute.tcl flow/common/extract.tcl \
 	  flow/common/routing.tcl flow/common/tree.tcl flow/common/report.tcl flow/$(LEVEL)/clock.tcl \
 	  flow/$(LEVEL)/route.tcl $(SESSION) $(CONSTRAINTS)
-$(BUILD)/5_5_eco.key: FORCE $(BUILD)/5_4_repair.key | $(LOGS) $(BUILD)/reports
-	@$(KEY) $@ $(BUILD)/5_4_repair.key flow/common/eco.tcl flow/common/reroute.tcl flow/common/routing.tcl \
+$(BUILD)/5_4_clear.key: FORCE $(BUILD)/5_4_repair.key | $(LOGS) $(BUILD)/reports
+	@$(KEY) $@ $(BUILD)/5_4_repair.key flow/common/clear.tcl flow/common/reroute.tcl flow/common/extract.tcl \
+	  flow/common/routing.tcl flow/common/tree.tcl flow/common/report.tcl flow/$(LEVEL)/clock.tcl \
+	  flow/$(LEVEL)/route.tcl $(SESSION) $(CONSTRAINTS)
+$(BUILD)/5_5_eco.key: FORCE $(BUILD)/5_4_clear.key | $(LOGS) $(BUILD)/reports
+	@$(KEY) $@ $(BUILD)/5_4_clear.key flow/common/eco.tcl flow/common/reroute.tcl flow/common/routing.tcl \
 	  flow/common/tree.tcl flow/common/report.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl \
 	  $(SESSION) $(CONSTRAINTS)
 $(BUILD)/6_final.key: FORCE $(BUILD)/5_5_eco.key | $(LOGS) $(BUILD)/reports
@@ -142,8 +147,11 @@ $(BUILD)/5_4_repair.odb: $(BUILD)/5_4_repair.key $(BUILD)/5_3_drt.odb
 	  [ $$stopped -ge $$attempt ] || exit 1; \
 	  $(RUN) $(LOGS)/5_4_retry_$$attempt.log -- $(OPENROAD) flow/common/route_retry.tcl && exit 0; \
 	done; exit 1
+# the markers that the repair's route left against supply via stacks, with those stacks out
+$(BUILD)/5_4_clear.odb: $(BUILD)/5_4_clear.key $(BUILD)/5_4_repair.odb
+	@$(RUN) $(LOGS)/5_4_clear.log -- $(OPENROAD) flow/common/clear.tcl
 # the last setup fixes by threshold swaps on the routed wires, which need no router
-$(BUILD)/5_5_eco.odb: $(BUILD)/5_5_eco.key $(BUILD)/5_4_repair.odb
+$(BUILD)/5_5_eco.odb: $(BUILD)/5_5_eco.key $(BUILD)/5_4_clear.odb
 	@$(RUN) $(LOGS)/5_5_eco.log -- $(OPENROAD) flow/common/eco.tcl
 $(BUILD)/6_final.odb: $(BUILD)/6_final.key $(BUILD)/5_5_eco.odb
 	@$(RUN) $(LOGS)/6_final.log -- $(OPENROAD) flow/common/finish.tcl

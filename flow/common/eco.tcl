@@ -12,7 +12,7 @@ source flow/common/routing.tcl
 source flow/common/reroute.tcl
 source flow/$level/clock.tcl
 source flow/$level/route.tcl
-open_stage 5_4_repair
+open_stage 5_4_clear
 
 # The constraints place the port budgets at the register whose clock arrival lies nearest the
 # mean, measured when they are read, so the extraction comes first. Read before it, as the stages
@@ -20,7 +20,7 @@ open_stage 5_4_repair
 # register sat 9.2 ps later than sign-off's, and on the slice's seventh pass an input that the
 # flow met read -6.4 ps in sign-off.
 foreach corner $stage_corners {
-  read_spef -corner $corner $out/5_4_repair.spef
+  read_spef -corner $corner $out/5_4_clear.spef
 }
 set ::clock_tree_built 1
 read_constraints
@@ -52,13 +52,62 @@ proc slvt_master {master_name} {
   return $master
 }
 
+# Return the next slower flavour of a cell's master (SLVT to LVT, LVT to RVT), or "".
+proc slower_master {master_name} {
+  if {[regsub {_SL$} $master_name {_L} name] == 0 && [regsub {_L$} $master_name {_R} name] == 0} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    return ""
+  }
+  return $master
+}
+
+# Return the worst setup (max) or hold (min) path at a corner whose endpoint is not in the
+# list of those already passed over, or "" where none is left.
+proc worst_open_path {delay corner passed} {
+  foreach candidate [find_timing_paths -path_delay $delay -corner $corner -endpoint_path_count 1 \
+      -group_path_count [expr {[llength $passed] + 1}]] {
+    if {[lsearch -exact $passed [get_full_name [get_property $candidate endpoint]]] < 0} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+# Return the database instances on a path's data path, in order, each once.
+proc data_path_insts {path} {
+  set insts {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[lsearch -exact $insts $inst] < 0} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# Return the worst setup slack at SS of the paths through a cell's outputs.
+proc setup_through {inst} {
+  set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  set paths [find_timing_paths -path_delay max -corner SS -through $outputs]
+  if {$paths eq ""} {
+    return inf
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 set cells_before [placed_cells]
 set wired_before [wired_nets]
 set masters_before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters_before [$inst getName] [$inst getMaster]
 }
-set hold_before [sta::worst_slack -min -corner FF]
 
 # The resizer's own threshold move also takes larger sizes, and its timing updates route the
 # changed nets again and take their detailed wires off (70 nets left open on control run 15's
@@ -70,33 +119,27 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-set block [ord::get_db_block]
+
+# Setup is judged as sign-off's functional mode judges it, with scan_en and test_mode held low:
+# the flow's own constraints time them at the core clock, and on the slice's first ECO run the
+# swaps went to scan_en paths that the functional mode never sees. Hold is judged without the
+# case analysis, so that the shift paths into the scan inputs stay in view.
+source constraints/func_static.sdc
 set swapped 0
+set sped {}
 set passes 0
 set stuck {}
 while {1} {
-  # the worst path whose endpoint still has cells to swap
-  set path ""
-  foreach candidate [find_timing_paths -path_delay max -corner SS -endpoint_path_count 1 \
-      -group_path_count [expr {[llength $stuck] + 1}]] {
-    if {[lsearch -exact $stuck [get_full_name [get_property $candidate endpoint]]] < 0} {
-      set path $candidate
-      break
-    }
-  }
+  set path [worst_open_path max SS $stuck]
   if {$path eq "" || [get_property $path slack] >= $eco_setup_margin} {
     break
   }
   set moved 0
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  foreach inst [data_path_insts $path] {
     set master [slvt_master [[$inst getMaster] getName]]
     if {$master ne ""} {
       $inst swapMaster $master
+      dict set sped [$inst getName] 1
       incr moved
     }
   }
@@ -108,45 +151,60 @@ while {1} {
     puts "eco: [format %.1f [get_property $path slack]] ps at $endpoint, no cell left to swap"
   }
 }
-# A faster cell can break hold. Sign-off read control run 15's hold 3 ps below the flow's
-# figure, so no path at FF may end below 3 ps, or below its figure before the swaps if that was
-# lower: the swapped cells on such a path take their own master again.
-set hold_floor [expr {min(3.0, $hold_before)}]
-set hold_stuck {}
+puts "eco: $passes paths, worst setup [format %.1f [sta::worst_slack -max -corner SS]] ps"
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# No path at FF may end below the hold floor. Sign-off read control run 15's hold 3 ps below the
+# flow's figure, and control's first ECO run left an input 0.5 ps above zero, which sign-off read
+# at -0.19 ps. On each path below the floor, the stage first takes back its own swaps; on a path
+# without any, each cell takes its next slower flavour where setup at SS through it keeps the
+# guard. A path with neither is passed over and named.
+set eco_hold_floor 3.0
+set eco_setup_guard 10.0
+set hold_passed {}
 set restored 0
+set slowed 0
 while {1} {
-  set path ""
-  foreach candidate [find_timing_paths -path_delay min -corner FF -endpoint_path_count 1 \
-      -group_path_count [expr {[llength $hold_stuck] + 1}]] {
-    if {[lsearch -exact $hold_stuck [get_full_name [get_property $candidate endpoint]]] < 0} {
-      set path $candidate
-      break
-    }
-  }
-  if {$path eq "" || [get_property $path slack] >= $hold_floor} {
+  set path [worst_open_path min FF $hold_passed]
+  if {$path eq "" || [get_property $path slack] >= $eco_hold_floor} {
     break
   }
+  set insts [data_path_insts $path]
   set moved 0
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set before [dict get $masters_before [$inst getName]]
-    if {[$inst getMaster] ne $before} {
-      $inst swapMaster $before
+  foreach inst $insts {
+    if {[dict exists $sped [$inst getName]]} {
+      $inst swapMaster [dict get $masters_before [$inst getName]]
+      dict unset sped [$inst getName]
       incr moved
     }
   }
   incr restored $moved
   incr swapped -$moved
   if {$moved == 0} {
-    lappend hold_stuck [get_full_name [get_property $path endpoint]]
+    foreach inst $insts {
+      set master [slower_master [[$inst getMaster] getName]]
+      if {$master eq ""} {
+        continue
+      }
+      set previous [$inst getMaster]
+      $inst swapMaster $master
+      if {[setup_through $inst] < $eco_setup_guard} {
+        $inst swapMaster $previous
+      } else {
+        incr moved
+        incr slowed
+      }
+    }
+  }
+  if {$moved == 0} {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    lappend hold_passed $endpoint
+    puts "eco: hold [format %.1f [get_property $path slack]] ps at $endpoint, no cell left to swap"
   }
 }
-puts "eco: $restored swaps taken back for hold, worst hold [format %.1f [sta::worst_slack -min -corner FF]] ps"
-puts "eco: $passes paths, worst setup [format %.1f [sta::worst_slack -max -corner SS]] ps"
+puts "eco: $restored swaps taken back and $slowed cells slowed for hold, worst hold\
+  [format %.1f [sta::worst_slack -min -corner FF]] ps"
 
 # every cell keeps its footprint, place and orientation, and every net its wires
 if {[placed_cells] ne $cells_before} {
@@ -156,10 +214,11 @@ set wired_after [wired_nets]
 if {$wired_after != $wired_before} {
   error "eco: $wired_before nets had wires before the swaps, $wired_after after"
 }
-puts "eco: $swapped cells swapped to another threshold flavour"
+puts "eco: $swapped cells swapped to SLVT, $slowed to a slower flavour"
 save_stage 5_5_eco
-file copy -force $out/5_4_repair.spef $out/5_5_eco.spef
+file copy -force $out/5_4_clear.spef $out/5_5_eco.spef
 
 set figures [dict merge [timing_figures 5_5_eco] [block_figures] [clock_figures clk]]
 dict set figures vt_swaps $swapped
+dict set figures vt_slowed $slowed
 write_figures 5_5_eco $figures
