@@ -911,3 +911,32 @@ met in both modes (+14.5 ps at SS); hold at FF missed by 0.19 ps at one input in
 (``st_s2_data[24]`` into ``u_store.staged_data[216]``), which the flow read at +0.3 ps. The ECO
 stage takes swaps back for hold only where it made them; a swap to a slower flavour on such a
 path, where setup allows, is its next step.
+
+Hold mended by slower flavours
+------------------------------
+
+Control's miss, 0.19 ps of hold at ``st_s2_data[24]``, lies on a path where the ECO stage had
+made no swap, so it had nothing to take back. The stage (commit ``62b6acd``) now works each
+path below its hold floor at FF (3.0 ps) in two steps: it first takes back its own SLVT swaps
+on the path, and then gives each other cell on it the next slower flavour (SLVT to LVT, LVT to
+RVT) wherever setup at SS through that cell keeps 10 ps. It judges setup under the functional
+mode's case analysis, as sign-off does, so ``scan_en`` paths take no swaps.
+
+On run 15's repaired layout it took 22 setup paths and 135 SLVT swaps, took one back for hold
+and slowed 191 cells: +16.2 ps at SS between registers and hold +3.0 ps at FF, 34,470 cells,
+SLVT 8.6% of cells, utilization 19.75%, skew 54.9 ps at SS and 39.6 ps at FF. The final layout
+reads +6.0 ps at the flow's worst path, ``scan_en`` into a clock gate's scan enable, which only
+the flow times.
+
+Fourth whole sign-off run
+-------------------------
+
+``signoff run signoff/control.toml -j 3`` on that final layout (commit ``62b6acd`` databases,
+not recorded)::
+
+   SIGNOFF FAIL control (not signed off): 27 passed
+
+Every check passed, slack among them (setup +16.2 ps at SS, hold +1.44 ps at FF, 24,446 timed
+endpoints); the run failed only because the pending row ``control:slack`` had nothing left to
+cover, so it was removed. The recorded run with that row out had not ended when that machine
+was replaced; the next section rebuilds control.

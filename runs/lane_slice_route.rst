@@ -525,3 +525,45 @@ at 110.2, 118.5 um, and ``VSS`` and ``_01284_`` at 118.8, 119.3 um), and LVS on 
 among them. Both now stand in ``signoff/pending`` as ``lane_slice:routing`` and
 ``lane_slice:lvs``; their fix is a wider port window or its pins spread in the floorplan, which
 reruns every stage after it.
+
+Clearing the markers at the supply via stacks
+---------------------------------------------
+
+Every one of the 17 markers is a signal wire on M2 or M3 that ends within a nanometre of a
+supply shape, and every such shape is part of a via stack from the M2 rails up to the M5
+straps (read in a scratch session from the markers' boxes and the supply nets' special wires).
+Each stack leaves a 0.09 x 0.034 um pad on M3 at its rail, which blocks the M3 tracks on both
+sides of it; where the port window's pins crowd the rows below it, the router found no way
+round those pads in 22 iterations. The rails beside them are fed by the stacks along the
+same straps on either side.
+
+A stage after the repair (``5_4_clear``, ``flow/common/clear.tcl``, commit ``62b6acd``) takes
+out every M2-to-M5 supply via stack that a signal-to-supply marker touches on M2 to M4, takes
+the wires off the markers' nets, and routes them again incrementally, up to the repair's
+iteration count, then extracts the result for the ECO stage. Without markers it passes the
+repair's database and extraction on unchanged, as on control.
+
+On the seventh pass it took out 53 via and pad shapes at 14 marker points and routed the
+markers' nets to zero markers in 12 iterations (239, 66, 76, 55, 51, 50, 50, 11, 6, 6, 6 and 0;
+74 minutes at four threads). The extracted figures equal the repair's (-33.1 ps, most of it
+from ``scan_en``; hold +4.9 ps at FF).
+
+The ECO stage now judges setup under the functional mode's case analysis (``scan_en`` and
+``test_mode`` at 0, as sign-off's functional mode holds them), so it spends no swap on the scan
+enables. On the cleared slice it took 9 paths and 89 swaps: +17.3 ps at SS, hold +4.9 ps at FF,
+no cell slowed for hold. The final layout reads +18.3 ps between registers and -3.5 ps from
+``scan_en``, which only the flow times at the core clock; 46,843 cells, SLVT 12.94% of cells,
+skew 57.7 ps at SS and 44.0 ps at FF.
+
+Whole sign-off run after the clear stage
+----------------------------------------
+
+``signoff run signoff/lane_slice.toml -j 3 --record`` on that final layout (commit ``62b6acd``
+databases)::
+
+   SIGNOFF FAIL lane_slice (not signed off)
+
+Routing and LVS now pass, with every other check: setup +17.05 ps at SS and hold +4.9 ps at
+FF in both modes. The run failed only because the pending rows ``lane_slice:routing`` and
+``lane_slice:lvs`` had nothing left to cover, so both rows were removed. A run with those rows
+out had not ended when that machine was replaced; the next section rebuilds the slice.

@@ -155,12 +155,13 @@ puts "eco: $passes paths, worst setup [format %.1f [sta::worst_slack -max -corne
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# No path at FF may end below the hold floor. Sign-off read control run 15's hold 3 ps below the
-# flow's figure, and control's first ECO run left an input 0.5 ps above zero, which sign-off read
-# at -0.19 ps. On each path below the floor, the stage first takes back its own swaps; on a path
-# without any, each cell takes its next slower flavour where setup at SS through it keeps the
-# guard. A path with neither is passed over and named.
-set eco_hold_floor 3.0
+# No path at FF may end below the hold floor. Sign-off read control's hold up to 3 ps below the
+# flow's figure (an input left at +0.5 ps read -0.19 ps, and +3.0 ps read +1.44 ps), and flat
+# timing across the hierarchy reads hold inside a partition some 4 to 6 ps worse than the
+# partition alone, so the floor keeps 6 ps. On each path below the floor, the stage first takes
+# back its own swaps; on a path without any, each cell takes its next slower flavour where setup
+# at SS through it keeps the guard. A path with neither is passed over and named.
+set eco_hold_floor 6.0
 set eco_setup_guard 10.0
 set hold_passed {}
 set restored 0
