@@ -147,9 +147,12 @@ $(BUILD)/5_4_repair.odb: $(BUILD)/5_4_repair.key $(BUILD)/5_3_drt.odb
 	  [ $$stopped -ge $$attempt ] || exit 1; \
 	  $(RUN) $(LOGS)/5_4_retry_$$attempt.log -- $(OPENROAD) flow/common/route_retry.tcl && exit 0; \
 	done; exit 1
-# the markers that the repair's route left against supply via stacks, with those stacks out
+# the markers that the repair's route left against supply via stacks, with those stacks out. The
+# router's result depends on its thread count, so this stage keeps the four threads at which it
+# cleared the slice's markers, whatever the other stages take.
+CLEAR_THREADS ?= 4
 $(BUILD)/5_4_clear.odb: $(BUILD)/5_4_clear.key $(BUILD)/5_4_repair.odb
-	@$(RUN) $(LOGS)/5_4_clear.log -- $(OPENROAD) flow/common/clear.tcl
+	@$(RUN) $(LOGS)/5_4_clear.log -- openroad -threads $(CLEAR_THREADS) -no_init -exit flow/common/clear.tcl
 # the last setup fixes by threshold swaps on the routed wires, which need no router
 $(BUILD)/5_5_eco.odb: $(BUILD)/5_5_eco.key $(BUILD)/5_4_clear.odb
 	@$(RUN) $(LOGS)/5_5_eco.log -- $(OPENROAD) flow/common/eco.tcl
