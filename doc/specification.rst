@@ -880,7 +880,10 @@ clock edge at its registers. The AXI4 ports of control see the top's 530 ps
 plus 100 ps of top wiring. ``scan_en`` and ``test_mode`` come straight from
 the top's pins; the flow gives them a 300 ps budget at the core clock, and
 sign-off times them in shift mode only, since its functional mode holds them
-at 0.
+at 0. For the same reason the top's functional constraints drop the setup check
+from its ``scan_in`` ports: the partitions' timing views have no arc from
+``scan_en`` that would remove those paths at the top, and the flat timing of
+the own checks shows that none is left once ``scan_en`` is 0.
 
 .. list-table:: Layers
    :header-rows: 1

@@ -7,7 +7,7 @@ OWN_MODES := func shift
 OWN_JOBS ?= 2
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: own-checks own-signoff own-reset-x own-scan-shift own-flat own-targets own-views
+.PHONY: own-checks own-signoff own-reset-x own-scan-shift own-flat own-targets own-views own-scan-in-proof
 
 # Inputs of the flat timing and the target checks:
 #   final   the final netlists and the SPEF that sign-off writes for each level (the default)
@@ -65,6 +65,14 @@ own-targets:
 	  --control $(call OWN_DATABASE,control) --top $(call OWN_DATABASE,vdsp) \
 	  --port-clocks $(foreach corner,$(OWN_CORNERS),$(OWN)/flat/func-$(corner)/port_clocks.tsv) \
 	  --reports build/signoff
+
+# The top's functional exception on scan_in, proven on one level's database alone: with the
+# exception reset, no setup path may start at scan_in. The flat timing proves it for the top.
+SCAN_IN_SDC ?= constraints/$(LEVEL)/func.sdc constraints/func_static.sdc
+SCAN_IN_DATABASE ?= $(call OWN_DATABASE,$(LEVEL))
+own-scan-in-proof: build/kit/copied
+	env DATABASE=$(SCAN_IN_DATABASE) SCAN_IN_SDC="$(SCAN_IN_SDC)" OUT=$(OWN)/scan_in_proof/$(LEVEL) \
+	  openroad -threads 2 -no_init -exit scripts/own/scan_in_proof.tcl
 
 # netlists and SPEF of every level from its database, for OWN_INPUT=routed or placed
 own-views:

@@ -361,3 +361,36 @@ simulation, 3,600 s for sta and the scan tools) were not waited out. Scan faults
 at the lane slice only, since a top-level run takes about seven minutes and its chains pass
 through the same code. A consistent reordering of two flops within a chain is not a fault for
 the shift check, because the chain order is taken from the netlist itself, so it was not tried.
+
+The functional exception on scan_in
+-----------------------------------
+
+The top's functional constraints drop the setup check from its ``scan_in`` ports (reason in
+``constraints/vdsp/func.sdc``): the partitions' timing views time those ports into their scan
+flops' SI setup arcs with nothing of ``scan_en``, and the top's global route read -114.4 ps
+there (run vdsp_route). OpenSTA cannot remove these paths by case analysis, even flat: the
+kit's scan flops have an SI setup arc with no condition on SE, and the partitions' own
+functional runs time them too (control: +237.1 ps at its worst ``scan_in`` on its placed
+database). ``scripts/own/scan_in_proof.tcl`` therefore proves the exception by structure: every
+endpoint behind a ``scan_in`` port must be the SI pin of a scan flop whose SE pin the case analysis
+holds at 0. The flat timing runs it in the functional mode, and ``make own-scan-in-proof`` runs
+it on one level's database. In run scan_in_proof (placed databases of the partitions; the top
+was not built in that session) it gave:
+
+.. list-table:: Proof of the exception on scan_in (run scan_in_proof)
+   :header-rows: 1
+
+   * - Input
+     - Constraints
+     - Result
+   * - control, ``4_3_place.odb``
+     - ``func.sdc`` and ``func_static.sdc``
+     - pass: 8 ports, 8 endpoints, each an SI pin with SE at 0
+   * - lane slice, ``4_3_place.odb``
+     - ``func.sdc`` and ``func_static.sdc``
+     - pass: 8 ports, 8 endpoints, each an SI pin with SE at 0
+   * - control, ``4_3_place.odb``, bad input
+     - ``func.sdc`` alone, without the case analysis on ``scan_en``
+     - failed, exit 1: 8 of 8 endpoints have SE at X
+
+The proof has not yet run on the top, whose flat netlist is where it decides.

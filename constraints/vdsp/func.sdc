@@ -57,6 +57,15 @@ foreach {first last clock period} [list 0 41 clk $core_period 42 42 ring_clk $ri
   set_output_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $scan_outputs]
 }
 
+# No setup path at the core clock starts at scan_in. In functional operation scan_en is low
+# (func_static.sdc at sign-off), so no scan flop selects its scan input, and shift, the only
+# operation that does, runs at 10 ns and is timed by the shift mode. Inside each partition the
+# case analysis on scan_en removes these paths by itself, but a partition's timing view has no
+# arc from scan_en to its scan_in pins, so at the top they would be timed into the views' scan
+# input setup arcs. The hold check stays. The flat timing of the own checks proves the exception:
+# in its functional run it resets this path and fails if any setup path from scan_in is left.
+set_false_path -setup -from [get_ports scan_in*]
+
 # Each reset is asserted asynchronously and released through its domain's synchronizer, and
 # scan_en and test_mode reach all three domains, so these inputs have no clock of their own.
 # Bound them by one core period and drop their hold check.

@@ -197,6 +197,15 @@ if {$port_clocks ne "" && !$propagated} {
   puts "flat_timing: clock arrival at $ports port registers in $port_clocks"
 }
 
+# The top's functional constraints drop the setup check from its scan_in ports: prove it true.
+if {$mode eq "func"} {
+  source scripts/own/scan_in_proof.tcl
+  set problem [scan_in_proof $out]
+  if {$problem ne ""} {
+    fail $problem
+  }
+}
+
 if {[llength $failures]} {
   puts "flat_timing: $mode $corner: [llength $failures] checks failed"
 } else {
