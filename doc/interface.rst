@@ -350,7 +350,8 @@ top. Because the slices send together, control takes store data with
    * - ``rot_ctl_amount``, ``rot_ctl_mode``
      - out
      - 5, 1
-     - Rotate control of the last rotate issued, from its D stage
+     - Rotate control of the last rotate issued, from its D stage; 0 and 0
+       while a core reset holds and until the first rotate after it
    * - ``rot_ctl_stall``
      - out
      - 1
