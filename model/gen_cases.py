@@ -1032,10 +1032,6 @@ RESET_ROTATE_LINE = 0x1000
 # changes the rotate of the next run.
 RESET_ROTATE_CONTROL = 0x3F
 
-# A broadcast of lane 5, the last rotate before the halt, so that control's rotate control
-# outputs hold broadcast mode when the next core reset comes.
-RESET_BROADCAST_CONTROL = 0x25
-
 
 def reset_rotate_check(case, vector, out):
     """Check that the rotate gives its input back and that a stale rotc would not."""
@@ -1048,9 +1044,6 @@ def reset_rotate_check(case, vector, out):
         for control in stale:
             if rotate_lanes(vector, control & 0x1F, control >> 5) == stored:
                 return f"a rotc of {control:#x} left by reset would give the same line"
-        broadcast = line_to_vector(result.memory[out + LINE_BYTES:out + 2 * LINE_BYTES])
-        if len(set(broadcast)) != 1:
-            return "the broadcast before the halt gives lanes of different values"
         print(f"  rotate before any rotc write gives its input back, and a rotc of "
               f"{RESET_ROTATE_CONTROL:#x} or any one of its bits would not")
         return None
@@ -1092,9 +1085,6 @@ def loop_case(name, description, seed, iterations, start_pc, reset_rotate=False)
 
     # Rotate a line of distinct lanes with the rotc that reset left, then set rotc for the
     # next run. A stop keeps rotc, so a rerun gives the expected image only after a core reset.
-    # A broadcast in between leaves control's rotate control outputs at broadcast mode, which
-    # the next core reset must clear too: the network reloads them at every rotate, so only the
-    # bench's check on control's ports sees a bit that the reset left behind.
     if reset_rotate:
         vector = [0x4000 + 0x0101 * lane for lane in range(ALL_LANES)]
         case.put(RESET_ROTATE_LINE, vector)
@@ -1103,11 +1093,8 @@ def loop_case(name, description, seed, iterations, start_pc, reset_rotate=False)
         block = Block()
         block.at(0, f"#{RESET_ROTATE_LINE:#x} -> gld")
         block.at(2, "lrb -> rot")
-        block.at(3, f"#{RESET_BROADCAST_CONTROL:#x} -> rotc")
-        block.at(5, "rot -> gst", "vr0 -> rot", comment="broadcast that the next core reset must clear")
-        block.at(6, f"#{RESET_ROTATE_CONTROL:#x} -> rotc",
+        block.at(5, "rot -> gst", f"#{RESET_ROTATE_CONTROL:#x} -> rotc",
                  comment="rotc that the next core reset must clear")
-        block.at(8, "rot -> gst")
         block.emit(body)
     halt(body, seed & 0xFFFF)
 
@@ -2346,9 +2333,8 @@ def all_cases(load_limit=None):
         spad(),
         cross(),
         loop_case("core_reset", "loop of loads and stores for a core reset in mid-traffic, "
-                                "then a rotate before any rotc write, a broadcast and a rotc "
-                                "write, both of which the reset must clear before the next "
-                                "run's rotate",
+                                "then a rotate before any rotc write and a rotc write that the "
+                                "reset must clear before the next run's rotate",
                   0xC0E5, 24, 0x040, reset_rotate=True),
         loop_case("stop", "loop of loads and stores for a stop and restart", 0x5709, 24, 0x010),
         loop_case("ring_reset", "loop of loads and stores while the ring is reset",

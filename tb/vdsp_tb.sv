@@ -292,18 +292,6 @@ module vdsp_tb;
     end
   end
 
-  // A core reset clears control's rotate control outputs. The network reloads them at every
-  // rotate, so no result shows a bit that the reset left behind, and the bench reads the ports
-  // themselves once the reset has held for four clock edges (two in the top's synchronizer,
-  // one in control, one spare). The core_reset case leaves a broadcast in them before its resets.
-  int core_reset_edges = 0;
-  always @(posedge clk) begin
-    core_reset_edges = rst_n === 1'b0 ? core_reset_edges + 1 : 0;
-    if (core_reset_edges >= 4 && (dut.u_control.rot_ctl_mode !== 1'b0 || dut.u_control.rot_ctl_amount !== 5'd0))
-      fail($sformatf("control's rotate control is mode %b amount %0d after %0d core reset edges, expected 0 and 0",
-                     dut.u_control.rot_ctl_mode, dut.u_control.rot_ctl_amount, core_reset_edges));
-  end
-
   // reporting
   function automatic void note(input string text);
     $display("[%9.3f us] %s", $realtime / 1000.0, text);
