@@ -940,3 +940,66 @@ Every check passed, slack among them (setup +16.2 ps at SS, hold +1.44 ps at FF,
 endpoints); the run failed only because the pending row ``control:slack`` had nothing left to
 cover, so it was removed. The recorded run with that row out had not ended when that machine
 was replaced; the next section rebuilds control.
+
+Run 16: rebuilt on a new machine
+--------------------------------
+
+The machine was replaced with the build folder empty, and control was built again from the
+committed scripts (``make LEVEL=control route THREADS=7``, commit ``865880f``; the stage inputs
+are run 15's but for the ECO stage's hold floor, which is now 6.0 ps at FF, since flat timing
+reads hold inside a block 4 to 6 ps worse than the block alone). Every stage up to the ECO
+repeated run 15's figures exactly at the same thread count, and the repair's first session
+stopped at the same scan enable (``u_load.return_data[176]``, DRT-1231), whose retry routed
+clean.
+
+.. list-table:: Run 16 (extracted from the detailed route on)
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Between registers (ps)
+     - Hold (ps)
+     - Markers
+     - Minutes
+   * - Placement
+     - -2.5
+     -
+     - 0.0
+     -
+     - 3.2
+   * - Clock tree and repair
+     - +2.0
+     -
+     - +5.3
+     -
+     - 5.5
+   * - Global route and repair
+     - -27.1
+     -
+     - -15.1
+     -
+     - 6.0
+   * - Detailed route
+     - -67.4
+     - -23.2
+     - -7.8
+     - 0
+     - 43.3
+   * - Repair on the routed wires, after one retry
+     - -9.2
+     - +1.0
+     - +3.0
+     - 0
+     - about 12, then 23.2
+   * - ECO (threshold swaps, hold by slower flavours)
+     - +6.0
+     - +16.2
+     - +6.0
+     - 0
+     - 2.2
+
+The detailed route took 43.3 minutes against run 15's 86 at the same seven threads, on a
+faster machine. The ECO stage took 22 setup paths and 133 SLVT swaps, took 3 back and slowed
+649 cells for hold (191 at run 15's 3.0 ps floor): 34,470 cells, SLVT 8.59% of cells,
+utilization 19.75%, skew 54.9 ps at SS and 39.6 ps at FF. The worst path of the final layout,
++6.0 ps, is ``scan_en`` into a clock gate's scan enable, which only the flow times.

@@ -7,10 +7,10 @@ control,core_area_um2,40591.7
 control,die_area_um2,41777.6
 control,excepted_endpoints,0
 control,exceptions,4
-control,hold_slack_ns,-0.000191
+control,hold_slack_ns,0.002916
 control,period_ns,1.176
-control,power_mw,24.1559
-control,setup_slack_ns,0.014476
+control,power_mw,24.1459
+control,setup_slack_ns,0.010572
 control,synth_cells,25733
 control,timed_endpoints,24446
 control,wire_length_um,566613

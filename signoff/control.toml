@@ -183,3 +183,12 @@ names = [
   "test_mode",
 ]
 reason = "part of every partition's test port set; control has no reset synchroniser or other logic that test mode bypasses"
+
+# The control unit bench reads control's own ports, which the top-level bench may not reach:
+# among them the rotate control, which a core reset clears and the rotate network reloads at
+# every rotate, so that no top-level port shows a bit that the reset left behind.
+[[extra_bench]]
+top = "control_tb"
+files = ["tests/unit/control/control_tb_axi.sv", "tests/unit/control/control_tb_slice.sv",
+  "tests/unit/control/control_tb.sv"]
+plusargs = ["+unit"]

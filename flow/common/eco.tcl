@@ -161,8 +161,12 @@ unset_case_analysis [get_ports test_mode]
 # partition alone, so the floor keeps 6 ps. On each path below the floor, the stage first takes
 # back its own swaps; on a path without any, each cell takes its next slower flavour where setup
 # at SS through it keeps the guard. A path with neither is passed over and named.
+# A slower flavour also drives its net more slowly: at the 6 ps floor control's first run slowed
+# 649 cells, and six pins then broke the 320 ps slew limit at SS in sign-off's electrical check.
+# So a slowing swap is taken back where it adds a slew miss to those the stage began with.
 set eco_hold_floor 6.0
 set eco_setup_guard 10.0
+set slew_misses [sta::max_slew_violation_count]
 set hold_passed {}
 set restored 0
 set slowed 0
@@ -190,7 +194,7 @@ while {1} {
       }
       set previous [$inst getMaster]
       $inst swapMaster $master
-      if {[setup_through $inst] < $eco_setup_guard} {
+      if {[setup_through $inst] < $eco_setup_guard || [sta::max_slew_violation_count] > $slew_misses} {
         $inst swapMaster $previous
       } else {
         incr moved
@@ -206,6 +210,12 @@ while {1} {
 }
 puts "eco: $restored swaps taken back and $slowed cells slowed for hold, worst hold\
   [format %.1f [sta::worst_slack -min -corner FF]] ps"
+
+# no swap may leave more slew misses than the stage began with
+if {[sta::max_slew_violation_count] > $slew_misses} {
+  error "eco: [sta::max_slew_violation_count] pins over their slew limit, $slew_misses before the swaps"
+}
+puts "eco: $slew_misses pins over their slew limit before and after the swaps"
 
 # every cell keeps its footprint, place and orientation, and every net its wires
 if {[placed_cells] ne $cells_before} {

@@ -877,6 +877,9 @@ module control_tb;
     @(negedge clk);
     rst_n = 1'b0;
     repeat (cycles) @(negedge clk);
+    // The reset clears the rotate control of the last rotate. The network reloads it at every
+    // rotate, so only these ports show a bit that the reset left behind.
+    expect_equal("rotate control in reset", {rot_ctl_mode, rot_ctl_amount}, 0);
     rst_n = 1'b1;
     while (cfg_in_reset) begin
       @(negedge clk);
@@ -893,6 +896,18 @@ module control_tb;
     expect_equal("err after reset", cfg_err, 0);
     set_windows();
   endtask
+
+  // Open AW again a number of falling edges after it is set, while a task goes on. This stands
+  // in for a fork, which Verilator's split functions fail to compile in sign-off's runs.
+  int aw_ready_edges = 0;
+  always @(negedge clk) begin
+    if (aw_ready_edges > 0) begin
+      aw_ready_edges--;
+      if (aw_ready_edges == 0) begin
+        aw_ready_enable = 1'b1;
+      end
+    end
+  end
 
   task automatic test_core_reset();
     logic [31:0] status;
@@ -911,13 +926,8 @@ module control_tb;
     start_at(220);
     repeat (20) @(negedge clk);
     if (!axi_awvalid) fail("AW not presented before reset");
-    fork
-      core_reset(5);
-      begin
-        repeat (12) @(negedge clk);
-        aw_ready_enable = 1'b1;
-      end
-    join
+    aw_ready_edges = 12;
+    core_reset(5);
     expect_equal("memory after drained store", memory_word(32'h3000), {store_pattern(16'h7777, 1), store_pattern(16'h7777, 0)});
     // reads outstanding at reset
     read_latency = 30;
@@ -984,10 +994,13 @@ module control_tb;
       errors += slice_errors[k];
     end
     errors += axi_errors;
+    // The last line follows sign-off's bench convention, since sign-off runs this bench too.
     if (errors == 0) begin
       $display("CONTROL UNIT PASS");
+      $display("BENCH PASS");
     end else begin
       $display("CONTROL UNIT FAIL: %0d errors", errors);
+      $display("BENCH FAIL: %0d errors", errors);
     end
     $finish;
   end
@@ -995,6 +1008,7 @@ module control_tb;
   initial begin
     #200000;
     $display("CONTROL UNIT FAIL: watchdog");
+    $display("BENCH FAIL: watchdog");
     $finish;
   end
 

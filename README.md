@@ -19,7 +19,7 @@ The machine, its encoding, latencies and physical plan are in
 ## Targets and results
 
 Figures come from the runs named beside them, recorded in `runs/runs.csv`
-with the commit they were made on (up to `d5040e0`; the latest runs are `lane_slice_route` seventh pass and `control_route` run 15, each with its repair on the routed wires and threshold-swap ECO, and `vdsp_route` on the routed views). Placement figures are at
+with the commit they were made on (up to `865880f`; the latest runs are `control_route` run 16, rebuilt on a new machine, `lane_slice_route` seventh pass with its clear stage, and `vdsp_route` on the routed views). Placement figures are at
 SS with scan flops, clock gates, 5% OCV and 35 ps uncertainty, ideal clocks
 and estimated wires. Routed figures use extracted parasitics. Every figure
 that rests on the SRAMs' typical-only timing, or on a partition's view, is an
@@ -31,21 +31,21 @@ estimate.
 | Scratchpad bits loaded per lane per cycle | at least 16 | 18 | bench `workload` |
 | Bench runs | 12, all pass, under 40 s | 12 pass, 23 to 40 s on a loaded machine | `make bench`; signoff `bench` at every level |
 | Coverage of lines and branches | at least 90% | slice 99.7 / 99.5%, control 100 / 100%, top 99.8 / 99.5% | signoff `coverage` in CI |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | slice 30 / 20, control 30 / 19, top 30 / 20 | signoff `mutants` in CI |
+| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | slice 30 / 20, control 30 / 19 (MUTANTS_CONTROL), top 30 / 20 | signoff `mutants` in CI |
 | Lane slice setup slack after placement | -59 ps | -6.5 ps (fourth pass, slice reshaped to 152.3 x 125.8 um) | `lane_slice_route` |
-| Lane slice setup slack, routed | sign-off at 0 | seventh pass, final layout: +18.3 ps between registers and hold +3.6 ps extracted after the repair on the routed wires (-33.1 ps) and the threshold-swap ECO (-3.4 ps from `scan_en`, which only the flow times); 17 route markers left at the control port window; sign-off: setup +17.1 ps, hold +3.6 ps, met | `lane_slice_route` |
+| Lane slice setup slack, routed | sign-off at 0 | seventh pass, final layout after the clear stage: +18.3 ps between registers and hold +4.9 ps extracted (-3.5 ps from `scan_en`, which only the flow times); no route markers; sign-off: setup +17.05 ps, hold +4.9 ps, met | `lane_slice_route` seventh pass |
 | Control setup slack after placement | -59 ps | -26.2 ps from `scan_en` with ideal clocks, -3.1 ps between registers (upright memories, run 11) | `control_route` |
-| Control setup slack, routed | sign-off at 0 | run 15, final layout: +16.2 ps and hold +0.5 ps extracted after the repair and the threshold-swap ECO, routed clean; sign-off: setup +14.5 ps, hold -0.19 ps at one input at FF, open | `control_route` run 15 |
-| Top setup slack after global route | sign-off at 0 | on the partitions' routed views: -114.4 ps, all at `scan_in` ports that only the flow times at the core clock (functional paths +147.5 ps), no overflow; detailed route stopped after its first iteration (6,684 markers) | `vdsp_route` |
+| Control setup slack, routed | sign-off at 0 | run 16, final layout: +16.2 ps between registers and hold +6.0 ps extracted after the repair and the ECO stage, routed clean; sign-off: CONTROL_SLACK | `control_route` run 16 |
+| Top setup slack after global route | sign-off at 0 | on the partitions' routed views: -114.4 ps, all from `scan_in` ports into the partitions' scan inputs (functional paths +147.5 ps), no overflow; those paths now carry a setup exception with a structural proof (see Status); detailed route stopped after its first iteration (6,684 markers) | `vdsp_route` |
 | Lane slice utilization | 47% | 47.0% after global route | `lane_slice_route` |
-| Control utilization | 54% | 19.75% on run 15's final layout, missed: its height is set by the upright instruction memories | `control_route` |
-| SLVT share of cells | at most 35% | slice 13.0%, control 8.6% on the final layouts; top 29.8% after its global route on the routed views | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Clock skew at SS / FF | | on the extracted final layouts: slice 57.7 / 44.0 ps (seventh pass; 151.8 ps at SS on the fifth), control 54.9 / 39.6 ps (run 15, with the store queue's clock gates split; 134.7 / 143.2 ps on run 13) | `lane_slice_route` seventh pass, `control_route` run 15 |
+| Control utilization | 54% | 19.75% on run 16's final layout, missed: its height is set by the upright instruction memories | `control_route` run 16 |
+| SLVT share of cells | at most 35% | slice 12.9% (seventh pass), control 8.6% (run 16) on the final layouts; top 29.8% after its global route on the routed views | `lane_slice_route`, `control_route`, `vdsp_route` |
+| Clock skew at SS / FF | | on the extracted final layouts: slice 57.7 / 44.0 ps (seventh pass; 151.8 ps at SS on the fifth), control 54.9 / 39.6 ps (runs 15 and 16, with the store queue's clock gates split; 134.7 / 143.2 ps on run 13) | `lane_slice_route` seventh pass, `control_route` run 16 |
 | Outline | about 2.5 to 1 | 644.8 x 266.0 um (2.42 to 1) in the top's floorplan on the routed partitions' outlines, fixed with the RTL (specification, Floorplan) | `vdsp_route` |
 | Channels between partitions | at most 12 um | 11.88, 11.88, 11.88; north 11.88 | top trial floorplan |
 | Static IR drop | 0.6% a partition, 2.4% top | not measured yet | |
 | Placed cells | about 139,000 | about 236,000 (4 x 46,843 + 34,470 on the final layouts, 14,443 top after its global route), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Whole sign-off at every level | SIGNOFF PASS | on the final layouts (databases of commit `d5040e0`): control: SIGNOFF OPEN, 26 checks pass, slack open (hold -0.19 ps at one input at FF; setup met); slice: SIGNOFF FAIL, 25 checks pass, LVS (3 shorts) and routing (17 markers) fail, all at the control port window; top not run | `control_route` run 15, `lane_slice_route` seventh pass |
+| Whole sign-off at every level | SIGNOFF PASS | control: CONTROL_WHOLE; slice (seventh pass after the clear stage, databases of commit `62b6acd`): every check passed, and the run failed only on the pending rows of routing and LVS that it had cleared, which were then removed (SLICE_WHOLE); top not run | `control_route` run 16, `lane_slice_route` seventh pass |
 
 ## Status
 
@@ -98,36 +98,51 @@ cause: a new session computes the pins' access points afresh, and an old wire
 may end on a pin where no access point now stands. The repair stage therefore
 writes its database before the route, and a new session routes again from it
 with the wires off around each pin where the router stopped. Control's repair
-then routed clean in five iterations (+1.0 ps between registers, hold
-+3.0 ps); the slice's needed two such retries and ended its 22 iterations
-with 17 markers, all at the control port window, and read -33.1 ps, since
-the nets routed again around its new cells took longer detours.
+then routed clean after one retry; the slice's needed two and ended with 17
+markers at the control port window, every one a signal wire against the M3
+pad of a supply via stack from the M2 rails to the M5 straps. A clear stage
+after the repair (`5_4_clear`) takes out each stack that such a marker
+touches, since the rail keeps its feeds through the stacks 2.16 um away on
+either side, and routes the markers' nets again: the slice's 17 markers fell
+to none in 12 iterations, and the slice's routing and LVS checks now pass.
 
-A last stage on the routed database now swaps threshold flavours only, which
-the kit draws alike but for the implant, so that no wire changes and no router
-runs: along each worst setup path within 15 ps, every cell with an SLVT
-flavour takes it, and swaps that take a path's hold below its floor are taken
-back. The resizer's own swap move could not serve, since its timing updates
-took the detailed wires off 70 nets, which the stage's own check caught. A
-stopped sign-off run also showed that the flow's routed stages read their
-constraints before the extraction, so the port budgets sat at a register
-chosen on an unwired clock tree (an input met by 18 ps in the flow missed by
-6.4 ps in sign-off); the ECO and final stages now read the extraction first.
-On the final layouts the slice reads +18.3 ps between registers and hold
-+3.6 ps, and control +16.2 ps and hold +0.5 ps. The top was then built on the
-partitions' routed views. The whole sign-off runs on these final layouts,
-and the top's detailed route, are in the table above and below.
+A last stage on the routed database swaps threshold flavours only, which the
+kit draws alike but for the implant, so that no wire changes and no router
+runs: along each worst setup path within 15 ps every cell with an SLVT
+flavour takes it, and each path below the hold floor at FF first loses its own
+swaps and then gives other cells the next slower flavour where setup keeps
+10 ps. The floor is 6.0 ps, since flat timing reads hold inside a block 4 to
+6 ps worse than the block alone. The ECO and final stages read the extraction
+before the constraints, so that the port budgets sit at a register chosen on
+the extracted tree, as sign-off's do.
+
+The top's functional constraints now drop the setup check from its `scan_in`
+ports. The partitions' timing views time those ports into their scan flops'
+SI setup arcs with nothing of `scan_en`, and the kit's SI setup arc has no
+condition on SE, so no case analysis removes them: all of the top's -114.4 ps
+after global route lay there. `scripts/own/scan_in_proof.tcl` proves the
+exception by structure (every endpoint behind `scan_in` is an SI pin whose SE
+is held at 0), and the flat timing runs it in the functional mode; on the
+partitions' placed databases it passes, and it fails without the case
+analysis (`runs/own_checks.rst`).
+
+The last pass rebuilt control on a new machine with an empty build folder
+(`control_route` run 16): every stage up to the ECO repeated run 15's figures
+exactly, and the ECO stage with the 6.0 ps floor gave +16.2 ps between
+registers and +6.0 ps of hold. CONTROL_STATUS The slice was rebuilt beside it
+and had reached SLICE_STAGE when these figures were taken; its seventh pass's
+figures above come from the previous machine (databases of commit `62b6acd`).
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written; DR-14 to DR-19 found after the first review |
 | RTL and bench | complete; partition inputs registered before every enable; ring registers reset from the hold register; frozen at `6daaf05` |
-| Mutants and coverage | in CI; control survivor 91 open |
-| Lane slice | seventh pass (registers fixed with the tree): -19.0 ps and 25 markers on its detailed route; repair on the routed wires after two retries (17 markers at the control port window, -33.1 ps, hold +4.9 ps); threshold-swap ECO +18.3 ps between registers, hold +3.6 ps; final layout, GDS and views written |
-| Control | run 15 (store-queue clock gates split): routed clean, -23.2 ps between registers; repair on the routed wires clean after one retry (+1.0 ps between registers, hold +3.0 ps); threshold-swap ECO +16.2 ps, hold +0.5 ps; final layout, GDS and views written |
-| Top | on the routed views: placed, clock trees built, global route without overflow (-114.4 ps at `scan_in` ports only); detailed route stopped after its first iteration (6,684 markers); no GDS or sign-off run yet (`vdsp_route`) |
-| Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); reset and scan shift pass, flat timing and targets fail until every level is routed |
-| Whole sign-off, RTL freeze | control and slice run in full on their final layouts (open items listed in `signoff/pending`); top open; RTL frozen at `6daaf05`, outlines in the specification |
+| Mutants and coverage | in CI; MUTANT_STATE |
+| Lane slice | seventh pass: repair on the routed wires after two retries (17 markers), clear stage to none, ECO +18.3 ps between registers and hold +4.9 ps, sign-off met on every check (previous machine); rebuild on this machine SLICE_STAGE |
+| Control | run 16 (rebuilt): routed clean, repair clean after one retry, ECO +16.2 ps and hold +6.0 ps, final layout and GDS; CONTROL_ROW |
+| Top | on the routed views of the previous machine: placed, clock trees built, global route without overflow; detailed route stopped after its first iteration (6,684 markers); no GDS or sign-off run yet (`vdsp_route`); needs the partitions' views again |
+| Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); reset and scan shift pass, the proof of the `scan_in` exception passes on both partitions; flat timing and targets wait for a routed top |
+| Whole sign-off, RTL freeze | RTL frozen at `6daaf05`, outlines in the specification; control CONTROL_WHOLE_SHORT; slice met every check on the previous machine; top open |
 | ECO A and ECO B | not started |
 
 ## Using the repository
