@@ -1003,3 +1003,28 @@ faster machine. The ECO stage took 22 setup paths and 133 SLVT swaps, took 3 bac
 649 cells for hold (191 at run 15's 3.0 ps floor): 34,470 cells, SLVT 8.59% of cells,
 utilization 19.75%, skew 54.9 ps at SS and 39.6 ps at FF. The worst path of the final layout,
 +6.0 ps, is ``scan_en`` into a clock gate's scan enable, which only the flow times.
+
+Run 16's whole sign-off runs
+----------------------------
+
+``signoff run signoff/control.toml -j 7 --record`` on the final layout (commit ``453daa5``
+scripts, the ECO stage without a slew guard)::
+
+   SIGNOFF FAIL control (not signed off): 26 passed; failed: electrical
+
+Six pins broke the 320 ps slew limit at SS in both modes (worst ``_24024_/A`` at 332.7 ps), all
+on the net of ``u_cross.arrived_data[21]``, whose flop the ECO stage had given a slower flavour
+for hold. Slack passed (setup +10.57 ps at SS, hold +2.92 ps at FF). The ECO stage now takes back
+a slowing swap that adds a slew miss, and fails if it ends with more misses than it began with
+(zero here). Run again, it slowed 648 cells instead of 649, with the same slack in the flow
+(+16.2 ps between registers, hold +6.0 ps).
+
+The second run, with the control unit bench as an extra bench (``runs/signoff_mutants.rst``),
+on that final layout (databases of commit ``453daa5``, recorded)::
+
+   SIGNOFF PASS control: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +10.57 ps at SS and hold +2.92 ps at FF over 24,446 timed endpoints, 24.15 mW, every
+check passed: electrical, DRC, LVS, routing, equivalence, gate-level simulation, coverage and
+mutants (30 of 30, and 20 of 20 in control logic) among them. Hold at sign-off again read some
+3 ps below the flow's (6.0 ps), which the 6.0 ps floor allows for.

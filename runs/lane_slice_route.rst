@@ -567,3 +567,74 @@ Routing and LVS now pass, with every other check: setup +17.05 ps at SS and hold
 FF in both modes. The run failed only because the pending rows ``lane_slice:routing`` and
 ``lane_slice:lvs`` had nothing left to cover, so both rows were removed. A run with those rows
 out had not ended when that machine was replaced; the next section rebuilds the slice.
+
+Eighth pass: rebuilt on a new machine
+-------------------------------------
+
+The machine was replaced with the build folder empty, and the slice was built again from the
+committed scripts beside control (``make LEVEL=lane_slice route THREADS=8``, commit
+``865880f``; the clear stage at four threads). Every stage up to the ECO repeated the seventh
+pass's figures exactly: the detailed route left 25 markers, the repair's first session and its
+first retry stopped on pins without an access point and the second retry routed with 17
+markers, and the clear stage took out the same 53 via and pad shapes at 14 marker points and
+routed them to none in 12 iterations.
+
+.. list-table:: Eighth pass (extracted from the detailed route on)
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Between registers (ps)
+     - Hold (ps)
+     - Markers
+     - Minutes
+   * - Placement
+     - -6.5
+     -
+     - -0.4
+     -
+     - 3.8
+   * - Clock tree and repair
+     - +1.4
+     -
+     - +6.0
+     -
+     - 7.3
+   * - Global route and repair
+     - +11.5
+     -
+     - +1.7
+     -
+     - 18.4
+   * - Detailed route
+     - -19.0
+     - -19.0
+     - -7.0
+     - 25
+     - 69.5
+   * - Repair on the routed wires, after two retries
+     - -33.1
+     - -33.1
+     - +4.9
+     - 17
+     - 8.0, 8.0, then 50.8
+   * - Clear stage
+     - -33.1
+     - -33.1
+     - +4.9
+     - 0
+     - 32.3
+   * - ECO (threshold swaps, hold by slower flavours)
+     - -3.5
+     - +18.3
+     - +6.1
+     - 0
+     - 1.5
+
+The stages took about half the seventh pass's time on the faster machine (detailed route 69.5
+minutes against 127, clear stage 32.3 against 74). The ECO stage, now with a hold floor of
+6.0 ps and the slew guard (``control_route`` run 16), took 9 setup paths and 89 SLVT swaps and
+slowed 18 cells for hold, with no slew miss before or after: +18.3 ps between registers at SS,
+hold +6.1 ps at FF, -3.5 ps from ``scan_en``, which only the flow times; 46,843 cells, SLVT
+12.93% of cells, utilization 47.22%, skew 57.7 ps at SS and 44.0 ps at FF. Fill, GDS and the
+views (abstract, and Liberty at SS, TT and FF, each in a session of its own) followed.

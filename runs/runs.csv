@@ -68,3 +68,18 @@ control_route,control,5_5_eco,6.6,0.0,3.0,,,5112.1,19.75,34470,2026-12-22,60851d
 lane_slice_route,lane_slice,5_5_eco,18.3,0.0,4.9,,,5898.6,47.22,46843,2026-12-22,60851d0
 control_route,control,5_5_eco,16.2,0.0,0.5,,,5112.1,19.75,34470,2026-12-22,d5040e0
 lane_slice_route,lane_slice,5_5_eco,-3.4,-11.3,3.6,,,5898.6,47.22,46843,2026-12-22,d5040e0
+control_route,control,4_3_place,-2.5,-13.7,0.0,,,4586.0,18.46,29632,2026-12-22,865880f
+control_route,control,5_1_cts,2.0,0.0,5.3,,,5041.7,19.58,33902,2026-12-22,865880f
+control_route,control,5_2_grt,-27.1,-510.4,-15.1,0,,5088.6,19.69,34214,2026-12-22,865880f
+control_route,control,5_3_drt,-67.4,-3019.0,-7.8,,0,5088.6,19.69,34214,2026-12-22,865880f
+control_route,control,5_4_repair,-9.2,-15.7,3.0,0,0,5112.1,19.75,34470,2026-12-22,865880f
+control_route,control,5_5_eco,6.0,0.0,6.0,,,5112.1,19.75,34470,2026-12-22,453daa5
+control_route,control,6_final,6.0,0.0,6.0,,,5112.1,19.75,34470,2026-12-22,453daa5
+lane_slice_route,lane_slice,4_3_place,-6.5,-108.5,-0.4,,,5435.3,44.72,42619,2026-12-22,865880f
+lane_slice_route,lane_slice,5_1_cts,1.4,0.0,6.0,,,5790.7,46.64,45800,2026-12-22,865880f
+lane_slice_route,lane_slice,5_2_grt,11.5,0.0,1.7,0,,5889.6,47.17,46737,2026-12-22,865880f
+lane_slice_route,lane_slice,5_3_drt,-19.0,-191.3,-7.0,,25,5889.6,47.17,46737,2026-12-22,865880f
+lane_slice_route,lane_slice,5_4_repair,-33.1,-646.5,4.9,0,17,5898.6,47.22,46843,2026-12-22,865880f
+lane_slice_route,lane_slice,5_4_clear,-33.1,-690.6,4.9,,0,5898.6,47.22,46843,2026-12-22,865880f
+lane_slice_route,lane_slice,5_5_eco,-3.5,-16.6,6.1,,,5898.6,47.22,46843,2026-12-22,453daa5
+lane_slice_route,lane_slice,6_final,-3.5,-16.6,6.1,,,5898.6,47.22,46843,2026-12-22,453daa5

@@ -9,7 +9,7 @@ control,excepted_endpoints,0
 control,exceptions,4
 control,hold_slack_ns,0.002916
 control,period_ns,1.176
-control,power_mw,24.1459
+control,power_mw,24.146
 control,setup_slack_ns,0.010572
 control,synth_cells,25733
 control,timed_endpoints,24446

@@ -31,11 +31,11 @@ estimate.
 | Scratchpad bits loaded per lane per cycle | at least 16 | 18 | bench `workload` |
 | Bench runs | 12, all pass, under 40 s | 12 pass, 23 to 40 s on a loaded machine | `make bench`; signoff `bench` at every level |
 | Coverage of lines and branches | at least 90% | slice 99.7 / 99.5%, control 100 / 100%, top 99.8 / 99.5% | signoff `coverage` in CI |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | slice 30 / 20, control 30 / 19 (MUTANTS_CONTROL), top 30 / 20 | signoff `mutants` in CI |
+| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | slice 30 / 20, control 30 / 20 with the control unit bench as an extra bench, 30 / 19 by the top-level bench alone as at a release, top 30 / 20 | signoff `mutants` in CI |
 | Lane slice setup slack after placement | -59 ps | -6.5 ps (fourth pass, slice reshaped to 152.3 x 125.8 um) | `lane_slice_route` |
 | Lane slice setup slack, routed | sign-off at 0 | seventh pass, final layout after the clear stage: +18.3 ps between registers and hold +4.9 ps extracted (-3.5 ps from `scan_en`, which only the flow times); no route markers; sign-off: setup +17.05 ps, hold +4.9 ps, met | `lane_slice_route` seventh pass |
 | Control setup slack after placement | -59 ps | -26.2 ps from `scan_en` with ideal clocks, -3.1 ps between registers (upright memories, run 11) | `control_route` |
-| Control setup slack, routed | sign-off at 0 | run 16, final layout: +16.2 ps between registers and hold +6.0 ps extracted after the repair and the ECO stage, routed clean; sign-off: CONTROL_SLACK | `control_route` run 16 |
+| Control setup slack, routed | sign-off at 0 | run 16, final layout: +16.2 ps between registers and hold +6.0 ps extracted after the repair and the ECO stage, routed clean; sign-off: setup +10.57 ps at SS, hold +2.92 ps at FF, met | `control_route` run 16 |
 | Top setup slack after global route | sign-off at 0 | on the partitions' routed views: -114.4 ps, all from `scan_in` ports into the partitions' scan inputs (functional paths +147.5 ps), no overflow; those paths now carry a setup exception with a structural proof (see Status); detailed route stopped after its first iteration (6,684 markers) | `vdsp_route` |
 | Lane slice utilization | 47% | 47.0% after global route | `lane_slice_route` |
 | Control utilization | 54% | 19.75% on run 16's final layout, missed: its height is set by the upright instruction memories | `control_route` run 16 |
@@ -45,7 +45,7 @@ estimate.
 | Channels between partitions | at most 12 um | 11.88, 11.88, 11.88; north 11.88 | top trial floorplan |
 | Static IR drop | 0.6% a partition, 2.4% top | not measured yet | |
 | Placed cells | about 139,000 | about 236,000 (4 x 46,843 + 34,470 on the final layouts, 14,443 top after its global route), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Whole sign-off at every level | SIGNOFF PASS | control: CONTROL_WHOLE; slice (seventh pass after the clear stage, databases of commit `62b6acd`): every check passed, and the run failed only on the pending rows of routing and LVS that it had cleared, which were then removed (SLICE_WHOLE); top not run | `control_route` run 16, `lane_slice_route` seventh pass |
+| Whole sign-off at every level | SIGNOFF PASS | control: SIGNOFF PASS, 27 checks pass (run 16, databases of commit `453daa5`, recorded); slice (seventh pass after the clear stage, databases of commit `62b6acd`): every check passed, and the run failed only on the pending rows of routing and LVS that it had cleared, which were then removed (SLICE_WHOLE); top not run | `control_route` run 16, `lane_slice_route` seventh pass |
 
 ## Status
 
@@ -129,7 +129,7 @@ analysis (`runs/own_checks.rst`).
 The last pass rebuilt control on a new machine with an empty build folder
 (`control_route` run 16): every stage up to the ECO repeated run 15's figures
 exactly, and the ECO stage with the 6.0 ps floor gave +16.2 ps between
-registers and +6.0 ps of hold. CONTROL_STATUS The slice was rebuilt beside it
+registers and +6.0 ps of hold. Its first whole sign-off run failed only on six pins over the 320 ps slew limit, all on the net of one flop that the ECO stage had slowed for hold; the stage now takes back a slowing swap that adds a slew miss, and control's second run gave SIGNOFF PASS (setup +10.57 ps, hold +2.92 ps). Control's last surviving mutant is caught by the control unit bench, which sign-off now runs as an extra bench (`runs/signoff_mutants.rst`). The slice was rebuilt beside it
 and had reached SLICE_STAGE when these figures were taken; its seventh pass's
 figures above come from the previous machine (databases of commit `62b6acd`).
 
@@ -137,12 +137,12 @@ figures above come from the previous machine (databases of commit `62b6acd`).
 |---|---|
 | Specification, interface, review table | written; DR-14 to DR-19 found after the first review |
 | RTL and bench | complete; partition inputs registered before every enable; ring registers reset from the hold register; frozen at `6daaf05` |
-| Mutants and coverage | in CI; MUTANT_STATE |
+| Mutants and coverage | in CI; control's last survivor is caught by the control unit bench, run as an extra bench, but survives the top-level bench alone, which is what counts at a release (listed in `signoff/pending`) |
 | Lane slice | seventh pass: repair on the routed wires after two retries (17 markers), clear stage to none, ECO +18.3 ps between registers and hold +4.9 ps, sign-off met on every check (previous machine); rebuild on this machine SLICE_STAGE |
-| Control | run 16 (rebuilt): routed clean, repair clean after one retry, ECO +16.2 ps and hold +6.0 ps, final layout and GDS; CONTROL_ROW |
+| Control | run 16 (rebuilt): routed clean, repair clean after one retry, ECO +16.2 ps and hold +6.0 ps, final layout, GDS and views; whole sign-off SIGNOFF PASS, recorded |
 | Top | on the routed views of the previous machine: placed, clock trees built, global route without overflow; detailed route stopped after its first iteration (6,684 markers); no GDS or sign-off run yet (`vdsp_route`); needs the partitions' views again |
 | Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); reset and scan shift pass, the proof of the `scan_in` exception passes on both partitions; flat timing and targets wait for a routed top |
-| Whole sign-off, RTL freeze | RTL frozen at `6daaf05`, outlines in the specification; control CONTROL_WHOLE_SHORT; slice met every check on the previous machine; top open |
+| Whole sign-off, RTL freeze | RTL frozen at `6daaf05`, outlines in the specification; control SIGNOFF PASS (run 16); slice met every check on the previous machine; top open |
 | ECO A and ECO B | not started |
 
 ## Using the repository
