@@ -393,4 +393,11 @@ was not built in that session) it gave:
      - ``func.sdc`` alone, without the case analysis on ``scan_en``
      - failed, exit 1: 8 of 8 endpoints have SE at X
 
-The proof has not yet run on the top, whose flat netlist is where it decides.
+The same run then took the flat top: ``make own-views OWN_INPUT=placed`` and ``make
+own-flat-func-SS OWN_INPUT=placed`` on the rebuilt partitions' placed databases and the top
+placed on their final views (estimated wires, ideal clocks). There the proof passed: 44
+``scan_in`` ports reach 44 endpoints, each the SI pin of a scan flop with SE at 0. The flat run
+failed on setup only, at -55.2 ps from control's last chain flop (``mv_s3_src[23]``) into the
+top's ``scan_out[38]`` port, which the functional constraints time at half the core period;
+inside the slices -6.5 ps and inside control +2.4 ps (placed estimates), and hold passed
+(+13.8 ps).

@@ -103,7 +103,7 @@ def main():
         for line in process.stdout:
             stream.write(line)
             lines.append(line.rstrip())
-            if line.startswith("flat_timing:") or line.startswith("Error"):
+            if line.startswith(("flat_timing:", "scan_in_proof:", "Error")):
                 print(line.rstrip(), flush=True)
     code = process.wait()
     expired = not timer.is_alive()
