@@ -638,3 +638,15 @@ slowed 18 cells for hold, with no slew miss before or after: +18.3 ps between re
 hold +6.1 ps at FF, -3.5 ps from ``scan_en``, which only the flow times; 46,843 cells, SLVT
 12.93% of cells, utilization 47.22%, skew 57.7 ps at SS and 44.0 ps at FF. Fill, GDS and the
 views (abstract, and Liberty at SS, TT and FF, each in a session of its own) followed.
+
+Whole sign-off run on the eighth pass
+-------------------------------------
+
+``signoff run signoff/lane_slice.toml -j 8 --record`` on that final layout (databases of
+commit ``453daa5``, recorded)::
+
+   SIGNOFF PASS lane_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +17.05 ps at SS and hold +6.10 ps at FF over 18,396 timed endpoints, 27.94 mW; routing
+and LVS pass with every other check, DRC, electrical, equivalence, gate-level simulation,
+coverage and mutants among them.

@@ -22,9 +22,9 @@ lane_slice,core_area_um2,18563.8
 lane_slice,die_area_um2,19159.9
 lane_slice,excepted_endpoints,0
 lane_slice,exceptions,4
-lane_slice,hold_slack_ns,0.004947
+lane_slice,hold_slack_ns,0.006095
 lane_slice,period_ns,1.176
-lane_slice,power_mw,27.9412
+lane_slice,power_mw,27.9408
 lane_slice,setup_slack_ns,0.01705
 lane_slice,synth_cells,42622
 lane_slice,timed_endpoints,18396

@@ -290,3 +290,53 @@ recheck, 1,603 end-of-line keep-out, 1,466 shorts, 935 metal spacing, 667 cut sp
 368 end-of-line, spread over M2 to M6. It was stopped in its second iteration so that the
 partitions' sign-off runs could finish within the session, since a stopped route leaves no
 database; its convergence, repair, fill, GDS and sign-off stay open.
+
+Second build, on the rebuilt partitions' views
+----------------------------------------------
+
+On the new machine the top was built again from its synthesis (``make top-route
+BUILD_PARTITIONS=no TOP_THREADS=6``, commit ``453daa5`` scripts) on the views of control run 16
+and the slice's eighth pass, both signed off (abstracts, and Liberty at SS, TT and FF each
+written in a session of its own). The functional constraints now drop the setup check from the
+``scan_in`` ports, with its structural proof (``own_checks``), and so the paths that held the
+first build's -114.4 ps are no longer timed at the core clock.
+
+.. list-table:: Top on the signed-off partitions' views (commit ``453daa5``)
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Between registers (ps)
+     - Hold (ps)
+     - Cells
+     - Overflow
+     - Minutes
+   * - Placement
+     - -31.7
+     - +719.9
+     - -66.7
+     - 13,887
+     -
+     - 3.9
+   * - Clock tree and repair
+     - +39.8
+     - +324.8
+     - +7.1
+     - 14,398
+     -
+     - 7.9
+   * - Global route and repair
+     - +28.2
+     - +330.2
+     - +4.5
+     - 14,615
+     - 0
+     - 5.4
+
+After the global route the worst setup path is ``axi_awready`` into control (+28.2 ps), and the
+worst hold lies inside the rotate network's top register (+6.0 ps between two of its bits;
++4.5 ps at the worst endpoint). ``clk`` reaches the registers at 752.1 ps at SS with 64.4 ps of
+skew (420.7 ps and 21.7 ps at FF), ``pt_clk`` at 482.9 ps with 19.8 ps and ``ring_clk`` at
+158.5 ps with 15.5 ps. The busiest strip crossing carries 981 nets on 1,829 free tracks
+(M2 425 of 714), without overflow. The detailed route was started at six threads and started
+again at fourteen once the partitions' sign-off runs had ended.
