@@ -19,7 +19,7 @@ The machine, its encoding, latencies and physical plan are in
 ## Targets and results
 
 Figures come from the runs named beside them, recorded in `runs/runs.csv`
-with the commit they were made on (up to `865880f`; the latest runs are `control_route` run 16, rebuilt on a new machine, `lane_slice_route` seventh pass with its clear stage, and `vdsp_route` on the routed views). Placement figures are at
+with the commit they were made on (up to `453daa5`; the latest runs are `control_route` run 16 and `lane_slice_route` eighth pass, both rebuilt on a new machine and signed off, and `vdsp_route` second build on their views). Placement figures are at
 SS with scan flops, clock gates, 5% OCV and 35 ps uncertainty, ideal clocks
 and estimated wires. Routed figures use extracted parasitics. Every figure
 that rests on the SRAMs' typical-only timing, or on a partition's view, is an
@@ -33,19 +33,19 @@ estimate.
 | Coverage of lines and branches | at least 90% | slice 99.7 / 99.5%, control 100 / 100%, top 99.8 / 99.5% | signoff `coverage` in CI |
 | Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | slice 30 / 20, control 30 / 20 with the control unit bench as an extra bench, 30 / 19 by the top-level bench alone as at a release, top 30 / 20 | signoff `mutants` in CI |
 | Lane slice setup slack after placement | -59 ps | -6.5 ps (fourth pass, slice reshaped to 152.3 x 125.8 um) | `lane_slice_route` |
-| Lane slice setup slack, routed | sign-off at 0 | seventh pass, final layout after the clear stage: +18.3 ps between registers and hold +4.9 ps extracted (-3.5 ps from `scan_en`, which only the flow times); no route markers; sign-off: setup +17.05 ps, hold +4.9 ps, met | `lane_slice_route` seventh pass |
+| Lane slice setup slack, routed | sign-off at 0 | eighth pass, final layout after the clear stage and the ECO stage: +18.3 ps between registers and hold +6.1 ps extracted (-3.5 ps from `scan_en`, which only the flow times); no route markers; sign-off: setup +17.05 ps at SS, hold +6.10 ps at FF, met | `lane_slice_route` eighth pass |
 | Control setup slack after placement | -59 ps | -26.2 ps from `scan_en` with ideal clocks, -3.1 ps between registers (upright memories, run 11) | `control_route` |
 | Control setup slack, routed | sign-off at 0 | run 16, final layout: +16.2 ps between registers and hold +6.0 ps extracted after the repair and the ECO stage, routed clean; sign-off: setup +10.57 ps at SS, hold +2.92 ps at FF, met | `control_route` run 16 |
-| Top setup slack after global route | sign-off at 0 | on the partitions' routed views: -114.4 ps, all from `scan_in` ports into the partitions' scan inputs (functional paths +147.5 ps), no overflow; those paths now carry a setup exception with a structural proof (see Status); detailed route stopped after its first iteration (6,684 markers) | `vdsp_route` |
+| Top setup slack after global route | sign-off at 0 | second build, on the signed-off partitions' views: +28.2 ps (`axi_awready` into control), hold +4.5 ps, no overflow, with the `scan_in` setup exception and its proof (the first build read -114.4 ps, all on those paths); detailed route running when these figures were taken | `vdsp_route` second build |
 | Lane slice utilization | 47% | 47.0% after global route | `lane_slice_route` |
 | Control utilization | 54% | 19.75% on run 16's final layout, missed: its height is set by the upright instruction memories | `control_route` run 16 |
-| SLVT share of cells | at most 35% | slice 12.9% (seventh pass), control 8.6% (run 16) on the final layouts; top 29.8% after its global route on the routed views | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Clock skew at SS / FF | | on the extracted final layouts: slice 57.7 / 44.0 ps (seventh pass; 151.8 ps at SS on the fifth), control 54.9 / 39.6 ps (runs 15 and 16, with the store queue's clock gates split; 134.7 / 143.2 ps on run 13) | `lane_slice_route` seventh pass, `control_route` run 16 |
+| SLVT share of cells | at most 35% | slice 12.9% (eighth pass), control 8.6% (run 16) on the final layouts; top 28.8% after its global route | `lane_slice_route`, `control_route`, `vdsp_route` |
+| Clock skew at SS / FF | | on the extracted final layouts: slice 57.7 / 44.0 ps (seventh and eighth passes; 151.8 ps at SS on the fifth), control 54.9 / 39.6 ps (runs 15 and 16, with the store queue's clock gates split; 134.7 / 143.2 ps on run 13); top `clk` 64.4 / 21.7 ps after global route | `lane_slice_route` eighth pass, `control_route` run 16, `vdsp_route` |
 | Outline | about 2.5 to 1 | 644.8 x 266.0 um (2.42 to 1) in the top's floorplan on the routed partitions' outlines, fixed with the RTL (specification, Floorplan) | `vdsp_route` |
 | Channels between partitions | at most 12 um | 11.88, 11.88, 11.88; north 11.88 | top trial floorplan |
 | Static IR drop | 0.6% a partition, 2.4% top | not measured yet | |
-| Placed cells | about 139,000 | about 236,000 (4 x 46,843 + 34,470 on the final layouts, 14,443 top after its global route), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Whole sign-off at every level | SIGNOFF PASS | control: SIGNOFF PASS, 27 checks pass (run 16, databases of commit `453daa5`, recorded); slice (seventh pass after the clear stage, databases of commit `62b6acd`): every check passed, and the run failed only on the pending rows of routing and LVS that it had cleared, which were then removed (SLICE_WHOLE); top not run | `control_route` run 16, `lane_slice_route` seventh pass |
+| Placed cells | about 139,000 | about 236,000 (4 x 46,843 + 34,470 on the final layouts, 14,615 top after its global route), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
+| Whole sign-off at every level | SIGNOFF PASS | control: SIGNOFF PASS, 27 checks pass (run 16); slice: SIGNOFF PASS, 27 checks pass (eighth pass); both on databases of commit `453daa5`, recorded; top not run | `control_route` run 16, `lane_slice_route` eighth pass |
 
 ## Status
 
@@ -124,25 +124,35 @@ after global route lay there. `scripts/own/scan_in_proof.tcl` proves the
 exception by structure (every endpoint behind `scan_in` is an SI pin whose SE
 is held at 0), and the flat timing runs it in the functional mode; on the
 partitions' placed databases it passes, and it fails without the case
-analysis (`runs/own_checks.rst`).
+analysis; on the flat top placed on the final views it passes for all 44
+ports (`runs/own_checks.rst`).
 
 The last pass rebuilt control on a new machine with an empty build folder
 (`control_route` run 16): every stage up to the ECO repeated run 15's figures
 exactly, and the ECO stage with the 6.0 ps floor gave +16.2 ps between
-registers and +6.0 ps of hold. Its first whole sign-off run failed only on six pins over the 320 ps slew limit, all on the net of one flop that the ECO stage had slowed for hold; the stage now takes back a slowing swap that adds a slew miss, and control's second run gave SIGNOFF PASS (setup +10.57 ps, hold +2.92 ps). Control's last surviving mutant is caught by the control unit bench, which sign-off now runs as an extra bench (`runs/signoff_mutants.rst`). The slice was rebuilt beside it
-and had reached SLICE_STAGE when these figures were taken; its seventh pass's
-figures above come from the previous machine (databases of commit `62b6acd`).
+registers and +6.0 ps of hold. Its first whole sign-off run failed only on six
+pins over the 320 ps slew limit, all on the net of one flop that the ECO stage
+had slowed for hold; the stage now takes back a slowing swap that adds a slew
+miss, and control's second run gave SIGNOFF PASS (setup +10.57 ps, hold +2.92
+ps). Control's last surviving mutant is caught by the control unit bench,
+which sign-off now runs as an extra bench (`runs/signoff_mutants.rst`). The
+slice was rebuilt beside it (`lane_slice_route` eighth pass), repeated the
+seventh pass's figures up to the ECO stage, and gave SIGNOFF PASS (setup
++17.05 ps, hold +6.10 ps). The top was then built again on both partitions'
+views: with the `scan_in` exception its global route meets at +28.2 ps with
+hold +4.5 ps and no overflow, and its detailed route was running when these
+figures were taken (`vdsp_route`).
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written; DR-14 to DR-19 found after the first review |
 | RTL and bench | complete; partition inputs registered before every enable; ring registers reset from the hold register; frozen at `6daaf05` |
 | Mutants and coverage | in CI; control's last survivor is caught by the control unit bench, run as an extra bench, but survives the top-level bench alone, which is what counts at a release (listed in `signoff/pending`) |
-| Lane slice | seventh pass: repair on the routed wires after two retries (17 markers), clear stage to none, ECO +18.3 ps between registers and hold +4.9 ps, sign-off met on every check (previous machine); rebuild on this machine SLICE_STAGE |
+| Lane slice | eighth pass (rebuilt, figures as the seventh up to the ECO): repair on the routed wires after two retries (17 markers), clear stage to none, ECO +18.3 ps between registers and hold +6.1 ps, final layout, GDS and views; whole sign-off SIGNOFF PASS, recorded |
 | Control | run 16 (rebuilt): routed clean, repair clean after one retry, ECO +16.2 ps and hold +6.0 ps, final layout, GDS and views; whole sign-off SIGNOFF PASS, recorded |
-| Top | on the routed views of the previous machine: placed, clock trees built, global route without overflow; detailed route stopped after its first iteration (6,684 markers); no GDS or sign-off run yet (`vdsp_route`); needs the partitions' views again |
-| Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); reset and scan shift pass, the proof of the `scan_in` exception passes on both partitions; flat timing and targets wait for a routed top |
-| Whole sign-off, RTL freeze | RTL frozen at `6daaf05`, outlines in the specification; control SIGNOFF PASS (run 16); slice met every check on the previous machine; top open |
+| Top | second build, on the signed-off partitions' views: placed, clock trees built, global route without overflow and met (+28.2 ps, hold +4.5 ps); detailed route running at 14 threads when these figures were taken, so no GDS or sign-off run yet (`vdsp_route`) |
+| Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); reset and scan shift pass; the proof of the `scan_in` exception passes on both partitions and on the flat top; flat timing on placed inputs fails at -55.2 ps into `scan_out[38]` (func, SS); flat timing and targets on routed levels wait for a routed top |
+| Whole sign-off, RTL freeze | RTL frozen at `6daaf05`, outlines in the specification; control and slice SIGNOFF PASS (recorded); top open |
 | ECO A and ECO B | not started |
 
 ## Using the repository
