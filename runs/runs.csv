@@ -86,3 +86,4 @@ lane_slice_route,lane_slice,6_final,-3.5,-16.6,6.1,,,5898.6,47.22,46843,2026-12-
 vdsp_route,vdsp,4_3_place,-31.7,-31.7,-66.7,,,1828.2,70.83,13887,2026-12-22,b8d4fbb
 vdsp_route,vdsp,5_1_cts,39.8,0.0,7.1,,,1892.6,70.87,14398,2026-12-22,b8d4fbb
 vdsp_route,vdsp,5_2_grt,28.2,0.0,4.5,0,,1917.6,70.88,14615,2026-12-22,b8d4fbb
+vdsp_route,vdsp,5_3_drt,-18.4,-22.3,-15.6,,0,1917.6,70.88,14615,2026-12-22,39788c5

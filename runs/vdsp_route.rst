@@ -340,3 +340,25 @@ skew (420.7 ps and 21.7 ps at FF), ``pt_clk`` at 482.9 ps with 19.8 ps and ``rin
 158.5 ps with 15.5 ps. The busiest strip crossing carries 981 nets on 1,829 free tracks
 (M2 425 of 714), without overflow. The detailed route was started at six threads and started
 again at fourteen once the partitions' sign-off runs had ended.
+
+At fourteen threads the top's detailed route ended clean after 18.4 minutes (zero markers from
+a first iteration of about 3,500). On its extracted wires setup misses by -18.4 ps from the
+core reset synchronizer into ``u_slice3``'s reset (-3.9 ps into ``u_slice0``), and hold by
+-15.6 ps at FF on the pass-through inputs into the stage-1 registers (20 such endpoints among
+the worst reported), with 168 slew and capacitance misses; ``clk`` arrives at 735.9 ps at SS
+with 69.3 ps of skew, ``pt_clk`` at 508.8 ps with 40.8 ps.
+
+The repair on those wires changed 2,047 nets, most of them hold buffers on the pass-through
+inputs in the band beside the stage-1 registers at the west edge, and its incremental global
+route stopped there with 109 gcell overflows (8 at most in one gcell) after 50 extra
+iterations (``[ERROR GRT-0116]``). The stage now leaves those gcells to the detailed router, whose
+markers still stop it (commit ``8688f7c``).
+
+Run so, the repair's detailed route went from 11,186 markers after its first iteration to 549,
+366, 65, 61, 61 and 50, and then held at 50 for six more iterations. It was stopped in its
+thirteenth, since the session's time ran out and nothing showed it would converge; a stopped
+route leaves no database. The cause lies in the layout: every one of the 288 pass-through
+inputs misses hold by up to 15.6 ps at FF into a stage-1 register that stands within 12 um of
+its pin, and the repair's delay cells all land in that band. The fix is structural: the
+inputs' own port buffers as delay cells, or a stage-1 band wide enough for them, and either
+reruns the top from placement.

@@ -36,7 +36,7 @@ estimate.
 | Lane slice setup slack, routed | sign-off at 0 | eighth pass, final layout after the clear stage and the ECO stage: +18.3 ps between registers and hold +6.1 ps extracted (-3.5 ps from `scan_en`, which only the flow times); no route markers; sign-off: setup +17.05 ps at SS, hold +6.10 ps at FF, met | `lane_slice_route` eighth pass |
 | Control setup slack after placement | -59 ps | -26.2 ps from `scan_en` with ideal clocks, -3.1 ps between registers (upright memories, run 11) | `control_route` |
 | Control setup slack, routed | sign-off at 0 | run 16, final layout: +16.2 ps between registers and hold +6.0 ps extracted after the repair and the ECO stage, routed clean; sign-off: setup +10.57 ps at SS, hold +2.92 ps at FF, met | `control_route` run 16 |
-| Top setup slack after global route | sign-off at 0 | second build, on the signed-off partitions' views: +28.2 ps (`axi_awready` into control), hold +4.5 ps, no overflow, with the `scan_in` setup exception and its proof (the first build read -114.4 ps, all on those paths); detailed route running when these figures were taken | `vdsp_route` second build |
+| Top setup slack after global route | sign-off at 0 | second build, on the signed-off partitions' views: +28.2 ps (`axi_awready` into control), hold +4.5 ps, no overflow, with the `scan_in` setup exception and its proof (the first build read -114.4 ps, all on those paths); -18.4 ps and hold -15.6 ps on the extracted detailed route, before repair | `vdsp_route` second build |
 | Lane slice utilization | 47% | 47.0% after global route | `lane_slice_route` |
 | Control utilization | 54% | 19.75% on run 16's final layout, missed: its height is set by the upright instruction memories | `control_route` run 16 |
 | SLVT share of cells | at most 35% | slice 12.9% (eighth pass), control 8.6% (run 16) on the final layouts; top 28.8% after its global route | `lane_slice_route`, `control_route`, `vdsp_route` |
@@ -140,8 +140,11 @@ slice was rebuilt beside it (`lane_slice_route` eighth pass), repeated the
 seventh pass's figures up to the ECO stage, and gave SIGNOFF PASS (setup
 +17.05 ps, hold +6.10 ps). The top was then built again on both partitions'
 views: with the `scan_in` exception its global route meets at +28.2 ps with
-hold +4.5 ps and no overflow, and its detailed route was running when these
-figures were taken (`vdsp_route`).
+hold +4.5 ps and no overflow, and its detailed route ended clean. The repair
+on the extracted wires then put hold buffers on the 288 pass-through inputs in
+the band beside the stage-1 registers, whose route stalled at 50 markers; its
+fix (delay cells as the input buffers, or a wider band) reruns the top from
+placement (`vdsp_route`).
 
 | Item | State |
 |---|---|
@@ -150,7 +153,7 @@ figures were taken (`vdsp_route`).
 | Mutants and coverage | in CI; control's last survivor is caught by the control unit bench, run as an extra bench, but survives the top-level bench alone, which is what counts at a release (listed in `signoff/pending`) |
 | Lane slice | eighth pass (rebuilt, figures as the seventh up to the ECO): repair on the routed wires after two retries (17 markers), clear stage to none, ECO +18.3 ps between registers and hold +6.1 ps, final layout, GDS and views; whole sign-off SIGNOFF PASS, recorded |
 | Control | run 16 (rebuilt): routed clean, repair clean after one retry, ECO +16.2 ps and hold +6.0 ps, final layout, GDS and views; whole sign-off SIGNOFF PASS, recorded |
-| Top | second build, on the signed-off partitions' views: placed, clock trees built, global route without overflow and met (+28.2 ps, hold +4.5 ps); detailed route running at 14 threads when these figures were taken, so no GDS or sign-off run yet (`vdsp_route`) |
+| Top | second build, on the signed-off partitions' views: placed, clock trees built, global route without overflow and met (+28.2 ps, hold +4.5 ps); detailed route clean in 18.4 minutes (-18.4 ps from the core reset synchronizer, hold -15.6 ps at the pass-through inputs on the extracted wires); the repair's route over the hold buffers at the pass-through inputs stalled at 50 markers and was stopped, so no GDS or sign-off run yet (`vdsp_route`) |
 | Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); reset and scan shift pass; the proof of the `scan_in` exception passes on both partitions and on the flat top; flat timing on placed inputs fails at -55.2 ps into `scan_out[38]` (func, SS); flat timing and targets on routed levels wait for a routed top |
 | Whole sign-off, RTL freeze | RTL frozen at `6daaf05`, outlines in the specification; control and slice SIGNOFF PASS (recorded); top open |
 | ECO A and ECO B | not started |
