@@ -19,7 +19,7 @@ The machine, its encoding, latencies and physical plan are in
 ## Targets and results
 
 Figures come from the runs named beside them, recorded in `runs/runs.csv`
-with the commit they were made on (up to `453daa5`; the latest runs are `control_route` run 16 and `lane_slice_route` eighth pass, both rebuilt on a new machine and signed off, and `vdsp_route` second build on their views). Placement figures are at
+with the commit they were made on (up to `8688f7c`; the latest runs are `control_route` run 16 and `lane_slice_route` eighth pass, both rebuilt on a new machine and signed off on databases of commit `453daa5`, and `vdsp_route` second build on their views, through its detailed route and a stalled repair). Placement figures are at
 SS with scan flops, clock gates, 5% OCV and 35 ps uncertainty, ideal clocks
 and estimated wires. Routed figures use extracted parasitics. Every figure
 that rests on the SRAMs' typical-only timing, or on a partition's view, is an
