@@ -50,18 +50,6 @@ proc partition_branch {pin} {
     error "partition_branch: no partition has a pin $pin"
   }
   set net [get_nets -of_objects [lindex $loads 0]]
-  lassign [climbing_channels] channels heights
-  set groups {}
-  foreach load $loads {
-    dict lappend groups [nearer_channel $load $channels] $load
-  }
-  set feet {}
-  set buffers {}
-  dict for {side group} $groups {
-    lassign [channel_chain $net $group [lindex $channels $side] [lreverse $heights] partition_${pin}_$side] chain inputs
-    lappend buffers {*}$chain
-    lappend feet {*}$inputs
-  }
   set driver ""
   foreach iterm [[sta::sta_to_db_net $net] getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -73,9 +61,32 @@ proc partition_branch {pin} {
   } else {
     set box [$driver getBBox]
   }
+  set root_x [expr {double([$box xMin]) / $dbu}]
+  set root_y [expr {double([$box yMin]) / $dbu}]
+  lassign [climbing_channels] channels heights
+  set groups {}
+  foreach load $loads {
+    dict lappend groups [nearer_channel $load $channels] $load
+  }
+
+  # Each chain's foot is fed by a repeater halfway along the strip from the root: the root
+  # stands at the centre, 160 um from either climbing channel, and on the second build the
+  # unrepeated wire to the far foot took 112 ps with a slew of 336 ps at SS, which the reset
+  # into the outer slices missed setup by.
+  set feet {}
+  set buffers {}
+  dict for {side group} $groups {
+    set x [lindex $channels $side]
+    lassign [channel_chain $net $group $x [lreverse $heights] partition_${pin}_$side] chain inputs
+    lappend buffers {*}$chain
+    set repeater [insert_buffer -net $net -load_pins $inputs -buffer_cell BUFx12f_ASAP7_75t_L \
+      -location [list [expr {($root_x + $x) / 2}] [lindex $heights 0]] \
+      -buffer_name partition_${pin}_${side}_strip -net_name partition_${pin}_${side}_strip]
+    lappend buffers $repeater
+    lappend feet {*}[get_pins -of_objects $repeater -filter "direction == input"]
+  }
   lappend buffers [insert_buffer -net $net -load_pins $feet -buffer_cell BUFx12f_ASAP7_75t_L \
-    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-    -buffer_name partition_$pin -net_name partition_$pin]
+    -location [list $root_x $root_y] -buffer_name partition_$pin -net_name partition_$pin]
 
   # Connect the supplies first: global_connect passes over cells that are dont_touch. The
   # chains' nets are kept too, since repair cannot buffer a net whose loads it may not touch
@@ -140,4 +151,82 @@ proc split_fanout {net group_size} {
       -buffer_name $name -net_name $name
   }
   return $groups
+}
+
+# Lay each pass-through input's cone out along its lane at the west edge, in signal order: the
+# port buffer at the pin, then hold delay cells, then the gates up to the stage-1 register,
+# all at the pin's height. The inputs' hold check counts from the mean clock arrival with no
+# outside delay, and stage 1 sits at the far end of the pass-through clock's trunk, where the
+# tree's on-chip variation alone asks about 70 ps at FF of the input path. The delay cells
+# give that path its delay here, in room planned for them, rather than leaving it to hold
+# repair, whose buffers land beside the registers' region wherever there is room. Return the
+# number of delay cells.
+proc pass_input_cones {lane delays cell} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set slots [expr {$delays + 3}]
+  set count 0
+  foreach port [get_ports pt_in_data*] {
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set xs {}
+    for {set k 0} {$k < $slots} {incr k} {
+      lappend xs [expr {0.6 + $k * ($lane - 1.2) / ($slots - 1)}]
+    }
+
+    # the port buffer that buffer_ports put at the port
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] != 1} {
+      error "pass_input_cones: $name drives [llength $iterms] pins, expected its port buffer"
+    }
+    set buffer [[lindex $iterms 0] getInst]
+    $buffer setLocation [expr {round([lindex $xs 0] * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+
+    # delay cells after it, the last nearest the gates
+    set net [get_nets -of_objects [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == output"]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set tag [string map {[ _ ] {}} $name]
+    for {set k $delays} {$k >= 1} {incr k -1} {
+      set delay [insert_buffer -net $net -load_pins $loads -buffer_cell $cell \
+        -location [list [lindex $xs $k] $y] -buffer_name ${tag}_delay$k -net_name ${tag}_delay$k]
+      if {$k == $delays} {
+        set last $delay
+      }
+      set loads [get_pins -of_objects $delay -filter "direction == input"]
+      incr count
+    }
+
+    # the gates from the last delay cell to the register, each with one load
+    set net [get_nets -of_objects [get_pins -of_objects $last -filter "direction == output"]]
+    set slot [expr {$delays + 1}]
+    while {1} {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      if {[llength $loads] != 1} {
+        error "pass_input_cones: [get_full_name $net] drives [llength $loads] pins on the way from $name"
+      }
+      set gate [get_cells -of_objects [lindex $loads 0]]
+      set register 0
+      foreach gate_pin [get_pins -of_objects $gate -filter "direction == input"] {
+        set register [expr {$register || [get_property $gate_pin is_register_clock]}]
+      }
+      if {$register} {
+        if {![string match pt_stage1_data* [get_full_name $gate]]} {
+          error "pass_input_cones: $name reaches [get_full_name $gate], not a stage-1 register"
+        }
+        break
+      }
+      if {$slot >= $slots} {
+        error "pass_input_cones: more gates than slots from $name, at [get_full_name $gate] ([get_property $gate ref_name])"
+      }
+      set inst [sta::sta_to_db_inst $gate]
+      $inst setLocation [expr {round([lindex $xs $slot] * $dbu)}] [expr {round($y * $dbu)}]
+      $inst setPlacementStatus PLACED
+      incr slot
+      set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    }
+  }
+  return $count
 }

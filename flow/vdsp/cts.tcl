@@ -115,7 +115,6 @@ clock_buffer $trunk_net [get_pins -of_objects $north_root -filter "direction == 
 # centre, and from there two branches of equal length and equal stages run to a tap in the
 # middle of each stage's region, so that stage 1 and stage 2 see the same arrival. Registers
 # in the west half of the strip hang on stage 1's tap and the rest on stage 2's.
-set stage_width 12.0
 set pt_net [port_net pt_clk]
 set west_sinks {}
 set east_sinks {}
@@ -128,7 +127,7 @@ foreach pin [net_loads $pt_net] {
 }
 set pt_taps {}
 set pt_tap_buffers {}
-foreach side {west east} sinks [list $west_sinks $east_sinks] x [list [expr {$stage_width / 2}] [expr {$die_width - $stage_width / 2}]] {
+foreach side {west east} sinks [list $west_sinks $east_sinks] x [list [expr {$top_input_lane + $top_stage_width / 2}] [expr {$die_width - $top_stage_width / 2}]] {
   set buffer [clock_buffer $pt_net $sinks $trunk_buffer [list $x $strip_middle] pt_clk_$side]
   lappend pt_taps [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
   lappend pt_tap_buffers $buffer
@@ -201,14 +200,31 @@ foreach pin $partition_pins {
   puts "cts: [get_full_name $pin] $stages delay stages"
 }
 
-# Balance the two pass-through taps against each other in the same way.
-set early [expr {[subtree_offset [lindex $pt_taps 0] pt_clk] < [subtree_offset [lindex $pt_taps 1] pt_clk] ? 0 : 1}]
-set tap [lindex $pt_tap_buffers $early]
+# Balance the two pass-through taps against each other in the same way, with stage 1 ahead of
+# stage 2 by a lead. The inputs' hold check runs from the mean arrival with no outside delay
+# to stage 1, so every picosecond that stage 1 arrives early is one of hold that its inputs
+# need not carry; stage 2 launches the outputs as much later, where the outputs' setup has
+# hundreds of picoseconds to spare, and the path from stage 1 to stage 2 gains it. On the
+# second build, routing moved stage 1 26 ps later against stage 2 at FF than this balance had
+# left it, so the lead keeps both stages within the sign-off window of 30 ps about the mean.
+set stage1_lead 20e-12
+proc stage_offset {tap other target} {
+  return [expr {[tap_offset $tap $other pt_clk] - $target}]
+}
+lassign $pt_taps west_tap east_tap
+if {[tap_offset $west_tap $east_tap pt_clk] < -$stage1_lead} {
+  set late 0
+  set measure [list stage_offset $west_tap $east_tap [expr {-$stage1_lead}]]
+} else {
+  set late 1
+  set measure [list stage_offset $east_tap $west_tap $stage1_lead]
+}
+set tap [lindex $pt_tap_buffers $late]
 set box [[sta::sta_to_db_inst $tap] getBBox]
-set stages [delay_clock [get_pins -of_objects $tap -filter "direction == input"] \
-  [list tap_offset [lindex $pt_taps $early] [lindex $pt_taps [expr {1 - $early}]] pt_clk] $tolerance $delay_buffer \
+set stages [delay_clock [get_pins -of_objects $tap -filter "direction == input"] $measure $tolerance $delay_buffer \
   [list [expr {[$box xMin] / double($dbu)}] $strip_middle]]
-puts "cts: pass-through [lindex {west east} $early] tap delayed by $stages stages"
+puts [format "cts: pass-through %s tap delayed by %d stages, stage 1 %.1f ps against stage 2" \
+  [lindex {west east} $late] $stages [expr {[tap_offset $west_tap $east_tap pt_clk] * 1e12}]]
 detailed_placement
 estimate_parasitics -placement
 
@@ -227,9 +243,8 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 
-# Free the kit's hold buffers, which the xp rule bars, for hold repair alone. Each of the 288
-# pass-through inputs needs about 20 ps at FF inside stage 1's 12 um region, two BUFx2 or one
-# HB cell.
+# Free the kit's hold buffers, which the xp rule bars, for hold repair alone. The pass-through
+# inputs carry their delay cells from placement, in the lane west of stage 1.
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5
 set_dont_use [get_lib_cells HB*_ASAP7_75t_L]

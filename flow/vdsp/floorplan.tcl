@@ -165,8 +165,13 @@ proc place_pin_at {name edge x} {
   place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size [list $width $depth]
 }
 
-# Each pass-through stage stands in a region this wide at its end of the strip.
+# Each pass-through stage stands in a region this wide at its end of the strip. Stage 1 stands
+# east of a lane along the west pins, which holds each input's port buffer, hold delay cells
+# and reset gate in the order that the signal passes them. With the region at the edge, those
+# cells could stand only east of the registers: on the second build the hold buffers that
+# repair added there crowded one column to over its area, and the repair route stalled there.
 set stage_width 12.0
+set input_lane 10.0
 
 # Put every AXI4 pin on the north edge straight above its pin on control, west and east of
 # the instruction memories.
@@ -207,7 +212,7 @@ set ring_pins [list clk ring_rst_n ring_clk {*}[port_bits ring_in_*] \
   scan_out\[40\] scan_out\[41\] scan_out\[42\] {*}[port_bits ring_out_*]]
 set ring_span [expr {[llength $ring_pins] * 4 * $m5_pitch}]
 place_edge_pins $ring_pins S [expr {$centre - $ring_span / 2}] [expr {$centre + $ring_span / 2}] M5
-place_pin_at scan_in\[43\] S [expr {$stage_width / 2}]
+place_pin_at scan_in\[43\] S [expr {$input_lane + $stage_width / 2}]
 place_pin_at scan_out\[43\] S [expr {$die_width - $stage_width / 2}]
 
 # Bring the pass-through bus in on the west edge of the strip and out on the east edge, bit
@@ -228,9 +233,9 @@ foreach input $pass_inputs output $pass_outputs n [lsearch -all $pass_inputs *] 
 }
 puts "floorplan: $axi AXI4 pins, $partition_scan partition scan pins, [llength $ring_pins] ring and test pins, [llength $pass_inputs] west and 288 east pins"
 
-# Keep the pass-through stages at their edges, stage 1 in the west end of the strip and
-# stage 2 in the east end.
-foreach {stage pattern x_min x_max} [list pt_stage1 pt_stage1_data* 0.0 $stage_width \
+# Keep the pass-through stages at their edges, stage 1 east of the input lane in the west end
+# of the strip and stage 2 in the east end.
+foreach {stage pattern x_min x_max} [list pt_stage1 pt_stage1_data* $input_lane [expr {$input_lane + $stage_width}] \
     pt_stage2 pt_out_data* [expr {$die_width - $stage_width}] $die_width] {
   set region [odb::dbRegion_create $block $stage]
   odb::dbBox_create $region [expr {round($x_min * $dbu)}] [expr {round($strip_y * $dbu)}] \
@@ -254,6 +259,8 @@ puts $plan "set top_channels {$channels}"
 puts $plan "set top_north_channel $north_channel"
 puts $plan "set top_slice_x {$slice_x}"
 puts $plan "set top_control_x $control_x"
+puts $plan "set top_input_lane $input_lane"
+puts $plan "set top_stage_width $stage_width"
 close $plan
 
 save_stage 2_3_floorplan

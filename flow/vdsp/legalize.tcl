@@ -12,12 +12,20 @@ estimate_parasitics -placement
 # buffer the ports
 buffer_ports
 set block [ord::get_db_block]
+source flow/vdsp/buffers.tcl
+source $out/plan.tcl
+
+# Lay out the pass-through inputs' cones in the lane west of stage 1, each with two HB4 delay
+# cells, about 70 ps at FF. The platform bars the HB cells (*xp*), so they are freed for this
+# alone.
+unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_L]
+set delays [pass_input_cones $top_input_lane 2 HB4xp67_ASAP7_75t_L]
+set_dont_use [get_lib_cells HB4xp67_ASAP7_75t_L]
+puts "legalize: $delays delay cells in the pass-through inputs' lane"
 
 # Give the partitions' reset and test pins branches of their own, up the channels. These nets
 # also reach every register of the top, and on one shared tree the far partitions' pins come
 # last, while each partition's own spread of these pins takes most of the period.
-source flow/vdsp/buffers.tcl
-source $out/plan.tcl
 foreach pin {rst_n por_n scan_en test_mode} {
   partition_branch $pin
 }

@@ -29,16 +29,18 @@ if {$overflow > 0} {
 # wires, but repair removes no buffer, so that the branches keep to the channels.
 unset_dont_touch [get_cells partition_*]
 estimate_parasitics -global_routing
-repair_design
+# The detailed wires of the strip's long nets come out longer than their global routes: on the
+# second build 168 pins broke the slew limit at SS after detailed routing, against 44 here.
+# Repair here to a fifth under the limit.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 route_overflow -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
-# Free the kit's hold buffers, which the xp rule bars, for hold repair alone. Each of the 288
-# pass-through inputs needs about 20 ps at FF inside stage 1's 12 um region, two BUFx2 or one
-# HB cell.
+# Free the kit's hold buffers, which the xp rule bars, for hold repair alone. The pass-through
+# inputs carry their delay cells from placement, in the lane west of stage 1.
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5
 set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
