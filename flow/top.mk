@@ -21,7 +21,7 @@ TOP_CHAINS := --chain clk=40,41 --chain ring_clk=42 --chain pt_clk=43
 # BUILD_PARTITIONS=no to take the databases as they stand.
 BUILD_PARTITIONS ?= yes
 
-.PHONY: views top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-final top-gds \
+.PHONY: views top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-eco top-final top-gds \
   top-layout-png
 
 views: $(TOP_VIEWS)
@@ -69,6 +69,7 @@ top-place: $(TOP_BUILD)/4_3_place.odb
 top-cts: $(TOP_BUILD)/5_1_cts.odb
 top-groute: $(TOP_BUILD)/5_2_grt.odb
 top-route: $(TOP_BUILD)/5_4_repair.odb
+top-eco: $(TOP_BUILD)/5_5_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
@@ -109,8 +110,11 @@ $(TOP_BUILD)/5_3_drt.key: FORCE $(TOP_BUILD)/5_2_grt.key
 $(TOP_BUILD)/5_4_repair.key: FORCE $(TOP_BUILD)/5_3_drt.key
 	@$(KEY) $@ $(TOP_BUILD)/5_3_drt.key flow/vdsp/route_repair.tcl flow/common/reroute.tcl flow/vdsp/clocks.tcl flow/common/routing.tcl \
 	  flow/common/report.tcl flow/common/extract.tcl $(TOP_SESSION) $(TOP_CONSTRAINTS) $(TOP_LIBS)
-$(TOP_BUILD)/6_final.key: FORCE $(TOP_BUILD)/5_4_repair.key
-	@$(KEY) $@ $(TOP_BUILD)/5_4_repair.key flow/vdsp/final.tcl flow/common/netlist.tcl flow/vdsp/clocks.tcl flow/common/routing.tcl \
+$(TOP_BUILD)/5_5_eco.key: FORCE $(TOP_BUILD)/5_4_repair.key
+	@$(KEY) $@ $(TOP_BUILD)/5_4_repair.key flow/vdsp/eco.tcl flow/common/reroute.tcl flow/vdsp/clocks.tcl flow/common/routing.tcl \
+	  flow/common/report.tcl flow/common/extract.tcl $(TOP_SESSION) $(TOP_CONSTRAINTS) $(TOP_LIBS)
+$(TOP_BUILD)/6_final.key: FORCE $(TOP_BUILD)/5_5_eco.key
+	@$(KEY) $@ $(TOP_BUILD)/5_5_eco.key flow/vdsp/final.tcl flow/common/netlist.tcl flow/vdsp/clocks.tcl flow/common/routing.tcl \
 	  flow/common/report.tcl flow/common/extract.tcl scripts/bump_sources.py $(TOP_SESSION) $(TOP_CONSTRAINTS) \
 	  $(TOP_LIBS)
 $(TOP_BUILD)/6_gds.key: FORCE $(TOP_BUILD)/6_final.key
@@ -147,8 +151,12 @@ $(TOP_BUILD)/5_3_drt.odb: $(TOP_BUILD)/5_3_drt.key $(TOP_BUILD)/5_2_grt.odb
 $(TOP_BUILD)/5_4_repair.odb: $(TOP_BUILD)/5_4_repair.key $(TOP_BUILD)/5_3_drt.odb
 	@$(RUN) $(TOP_LOGS)/5_4_repair.log -- $(TOP_OPENROAD) flow/vdsp/route_repair.tcl
 
+# threshold swaps and buffers for the slew misses left on the routed wires
+$(TOP_BUILD)/5_5_eco.odb: $(TOP_BUILD)/5_5_eco.key $(TOP_BUILD)/5_4_repair.odb
+	@$(RUN) $(TOP_LOGS)/5_5_eco.log -- $(TOP_OPENROAD) flow/vdsp/eco.tcl
+
 # fill, final database, netlist, parasitics, drop estimate and the bumps' feed points
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.key $(TOP_BUILD)/5_4_repair.odb
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.key $(TOP_BUILD)/5_5_eco.odb
 	@$(RUN) $(TOP_LOGS)/6_final.log -- $(TOP_OPENROAD) flow/vdsp/final.tcl
 	@$(RUN) $(TOP_LOGS)/6_bumps.log -- $(TOP_PYTHON) scripts/bump_sources.py $@ $(TOP_BUILD)/bump_sources.toml
 
@@ -156,7 +164,8 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_gds.key $(TOP_BUILD)/6_final.odb
 	@$(if $(TOP_BLACK_BOXES),echo "top-gds: $(TOP_BLACK_BOXES) streamed as black boxes without their own GDS")
 	@$(RUN) $(TOP_LOGS)/6_gds.log -- $(PYTHON_EXE) flow/common/gds.py --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	  $(foreach lef,$(TOP_GDS_LEFS),--lef $(lef)) $(foreach gds,$(TOP_GDS_CELLS) $(TOP_PARTITION_GDS),--cells $(gds)) \
-	  --allow-empty '$(subst $(eval) ,|,fakeram_.* $(TOP_BLACK_BOXES))' --top vdsp \
+	  --allow-empty '$(subst $(eval) ,|,fakeram_.* $(TOP_BLACK_BOXES))' \
+	  $(foreach level,$(filter-out $(TOP_BLACK_BOXES),$(PARTITIONS)),--block $(level)) --top vdsp \
 	  $(TOP_BUILD)/6_final.def $@
 
 # small layout picture of the placed top for the run records
@@ -166,7 +175,7 @@ top-layout-png: $(TOP_BUILD)/4_3_place.odb
 
 else
 
-top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-final top-gds top-layout-png:
+top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-eco top-final top-gds top-layout-png:
 	$(error the top's stages run from the default level: make $@ without LEVEL=vdsp)
 
 endif

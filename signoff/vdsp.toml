@@ -63,46 +63,68 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (DLLx1, open while the launching branch's clock is low) where a scan chain passes from one clock branch to another, added at the placement-order stitch"
 
-[[allow]]
-what = "constant_output"
-names = [
-  "axi_awlen", "axi_awsize", "axi_awburst", "axi_arlen", "axi_arsize", "axi_arburst",
-  "axi_rready", "axi_bready", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]",
-  "axi_araddr[4]", "axi_araddr[5]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]",
-  "axi_awaddr[4]", "axi_awaddr[5]",
-]
-reason = "AXI4 fields that the core holds fixed: every burst is two beats (len 1) of 32 bytes (size 5), incrementing, to a 64-byte aligned address, and the core always accepts read data and write responses (Architecture, AXI4 master)"
+# The AXI4 fields that the core holds fixed and the read bits that it does not use are tied
+# and left open inside control, whose own configuration lists them. At the top they are pins of
+# control's view, so the top's structure check finds nothing to list.
 
-[[allow]]
-what = "constant_output"
-names = [
-  "axi_wdata[96]", "axi_wdata[97]", "axi_wdata[98]", "axi_wdata[99]", "axi_wdata[100]", "axi_wdata[101]",
-  "axi_wdata[102]", "axi_wdata[103]", "axi_wdata[104]", "axi_wdata[105]", "axi_wdata[106]", "axi_wdata[107]",
-  "axi_wdata[108]", "axi_wdata[109]", "axi_wdata[110]", "axi_wdata[111]", "axi_wdata[112]", "axi_wdata[113]",
-  "axi_wdata[114]", "axi_wdata[115]", "axi_wdata[116]", "axi_wdata[117]", "axi_wdata[118]", "axi_wdata[119]",
-  "axi_wdata[120]", "axi_wdata[121]", "axi_wdata[122]", "axi_wdata[123]", "axi_wdata[124]", "axi_wdata[125]",
-  "axi_wdata[126]", "axi_wdata[127]", "axi_wdata[224]", "axi_wdata[225]", "axi_wdata[226]", "axi_wdata[227]",
-  "axi_wdata[228]", "axi_wdata[229]", "axi_wdata[230]", "axi_wdata[231]", "axi_wdata[232]", "axi_wdata[233]",
-  "axi_wdata[234]", "axi_wdata[235]", "axi_wdata[236]", "axi_wdata[237]", "axi_wdata[238]", "axi_wdata[239]",
-  "axi_wdata[240]", "axi_wdata[241]", "axi_wdata[242]", "axi_wdata[243]", "axi_wdata[244]", "axi_wdata[245]",
-  "axi_wdata[246]", "axi_wdata[247]", "axi_wdata[248]", "axi_wdata[249]", "axi_wdata[250]", "axi_wdata[251]",
-  "axi_wdata[252]", "axi_wdata[253]", "axi_wdata[254]", "axi_wdata[255]",
-]
-reason = "the write beats carry a slice's six lanes (96 bits) in each 128-bit half, and the bits above the lanes are driven low"
+# Clock-domain crossings and asynchronous inputs of the top (Architecture, clocks and resets).
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_ring.u_core_flag.stage1", "u_ring.u_core_flag.stage2"]
+reason = "the core reset pin asserts the core reset synchronizer and sets the ring's core-in-reset flag at once; both release through their own two stages"
 
-[[allow]]
-what = "unread_input"
-names = [
-  "axi_rdata[96]", "axi_rdata[97]", "axi_rdata[98]", "axi_rdata[99]", "axi_rdata[100]", "axi_rdata[101]",
-  "axi_rdata[102]", "axi_rdata[103]", "axi_rdata[104]", "axi_rdata[105]", "axi_rdata[106]", "axi_rdata[107]",
-  "axi_rdata[108]", "axi_rdata[109]", "axi_rdata[110]", "axi_rdata[111]", "axi_rdata[112]", "axi_rdata[113]",
-  "axi_rdata[114]", "axi_rdata[115]", "axi_rdata[116]", "axi_rdata[117]", "axi_rdata[118]", "axi_rdata[119]",
-  "axi_rdata[120]", "axi_rdata[121]", "axi_rdata[122]", "axi_rdata[123]", "axi_rdata[124]", "axi_rdata[125]",
-  "axi_rdata[126]", "axi_rdata[127]", "axi_rdata[224]", "axi_rdata[225]", "axi_rdata[226]", "axi_rdata[227]",
-  "axi_rdata[228]", "axi_rdata[229]", "axi_rdata[230]", "axi_rdata[231]", "axi_rdata[232]", "axi_rdata[233]",
-  "axi_rdata[234]", "axi_rdata[235]", "axi_rdata[236]", "axi_rdata[237]", "axi_rdata[238]", "axi_rdata[239]",
-  "axi_rdata[240]", "axi_rdata[241]", "axi_rdata[242]", "axi_rdata[243]", "axi_rdata[244]", "axi_rdata[245]",
-  "axi_rdata[246]", "axi_rdata[247]", "axi_rdata[248]", "axi_rdata[249]", "axi_rdata[250]", "axi_rdata[251]",
-  "axi_rdata[252]", "axi_rdata[253]", "axi_rdata[254]", "axi_rdata[255]", "axi_rlast",
+[[crossing]]
+scheme = "reset"
+from = ["u_control.cfg_in_reset", "u_core_reset.stage2"]
+reason = "the ring's core-in-reset flag is held by the synchronized core reset and by control while it is in reset or draining, and released through the flag's two ring_clk stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["por_n"]
+to = ["u_power_on_reset.stage1", "u_power_on_reset.stage2"]
+reason = "power-on reset, asserted asynchronously and released through its two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+reason = "ring reset, asserted asynchronously and released through its two-stage synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["pt_rst_n"]
+to = ["u_pt_reset.stage1", "u_pt_reset.stage2"]
+reason = "pass-through reset, asserted asynchronously and released through its two-stage synchronizer on pt_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_ack", "ring_req"]
+reason = "the ring slave's request to the core and the core's acknowledge, a four-phase handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_ack_rdata", "ring_ack_err"]
+to = ["u_ring.answer_data", "u_ring.answer_err"]
+reason = "the core's response fields, held by the core side until the acknowledge falls and sampled on ring_clk only after the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_req_addr", "ring_req_wdata", "ring_req_write"]
+to = ["cfg_addr", "cfg_wdata", "cfg_write"]
+reason = "the ring request's fields, held by the ring slave from before its request rises until the acknowledge, into control's configuration port, which samples them only once the bridge has seen the synchronized request; the qualifying enable lies inside control's view, where this check does not look, and the bench's configuration tests cover the handshake"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_control.scan_in", "u_slice*.scan_in"]
+reason = "partition scan inputs: in functional mode scan_en is 0 and no scan flop selects its scan input, so the setup exception of the functional constraints leaves these unclocked; shift mode times them, and scripts/own/scan_in_proof.tcl proves the exception"
+
+[[crossing]]
+scheme = "static"
+from = [
+  "u_control.axi_awlen", "u_control.axi_awsize", "u_control.axi_awburst", "u_control.axi_awaddr",
+  "u_control.axi_arlen", "u_control.axi_arsize", "u_control.axi_arburst", "u_control.axi_araddr",
+  "u_control.axi_wdata", "u_control.axi_rready", "u_control.axi_bready",
 ]
-reason = "the read beats carry a slice's six lanes in each 128-bit half; the bits above the lanes and rlast (the core counts its two beats) are not used"
+reason = "AXI4 outputs that control ties to constants (burst length, size and type, the aligned address bits, the ready outputs and the write bits above the lanes); control's view gives them a constant function and no timing arc"

@@ -13,6 +13,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--cells", action="append", default=[], help="GDS of the cells")
     parser.add_argument("--allow-empty", default="", help="cells that may stay without a layout (regular expression)")
+    parser.add_argument("--block", action="append", default=[],
+                        help="a hardened block's cell, whose instances are checked against the DEF's places")
     parser.add_argument("--top", required=True)
     parser.add_argument("def_path")
     parser.add_argument("gds_path")
@@ -26,6 +28,12 @@ def main():
     load = technology.load_layout_options
     load.lefdef_config.lef_files = options.lef
     load.lefdef_config.read_lef_with_def = False
+
+    # the DEF's place of every hardened block, each of which must stand there once
+    places = block_places(options.def_path, set(options.block))
+    for name, keys in places.items():
+        if not keys:
+            sys.exit(f"gds: the DEF places no {name}")
 
     layout = db.Layout()
     print(f"gds: reading {options.def_path}", flush=True)
@@ -42,6 +50,31 @@ def main():
     for path in options.cells:
         print(f"gds: merging {path}", flush=True)
         layout.read(path)
+
+    # Put each hardened block where the DEF places it: the lower left of its outline at the
+    # component's point, in every orientation. KLayout's reader put the top's two FN (mirrored)
+    # slices one outline's width west of that point, over their neighbours, and the sign-off
+    # LVS check found them out of place.
+    if options.block:
+        moved = 0
+        for inst in layout.cell(options.top).each_inst():
+            name = inst.cell.name
+            if name not in options.block:
+                continue
+            box = inst.dbbox()
+            disp = inst.dcplx_trans.disp
+            key = next((k for k in places[name] if abs(k[0] - box.left) < 1e-4 and abs(k[1] - box.bottom) < 1e-4), None)
+            if key is None:
+                key = next((k for k in places[name] if abs(k[0] - disp.x) < 1e-4 and abs(k[1] - disp.y) < 1e-4), None)
+                if key is None:
+                    sys.exit(f"gds: a {name} at {box} matches no place of the DEF")
+                inst.transform(db.DTrans(key[0] - box.left, key[1] - box.bottom))
+                moved += 1
+            places[name].remove(key)
+        left = [f"{name} at {key}" for name, keys in places.items() for key in keys]
+        if left:
+            sys.exit(f"gds: no instance at the DEF's places {left}")
+        print(f"gds: {moved} hardened blocks moved to their DEF places", flush=True)
 
     # copy the design's tree alone into the output
     output = db.Layout()
@@ -69,6 +102,26 @@ def main():
     output.write(options.gds_path)
     cells = sum(1 for _ in output.each_cell())
     print(f"gds: wrote {options.gds_path}, {cells} cells", flush=True)
+
+
+def block_places(def_path, blocks):
+    """Return, for each block cell, the DEF's component points in microns."""
+    places = {name: [] for name in blocks}
+    scale = None
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    with open(def_path) as source:
+        for line in source:
+            if scale is None:
+                units = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line)
+                if units:
+                    scale = float(units.group(1))
+                continue
+            found = pattern.match(line)
+            if found and found.group(2) in blocks:
+                places[found.group(2)].append((int(found.group(3)) / scale, int(found.group(4)) / scale))
+    if scale is None:
+        sys.exit(f"gds: no UNITS line in {def_path}")
+    return places
 
 
 if __name__ == "__main__":

@@ -9,7 +9,7 @@ source flow/common/netlist.tcl
 source flow/common/routing.tcl
 source flow/vdsp/checks.tcl
 source flow/vdsp/clocks.tcl
-open_stage 5_4_repair
+open_stage 5_5_eco
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -42,8 +42,8 @@ check_top_constraints
 extract_routed $out/6_final.spef
 set figures [dict merge [timing_figures 6_final] $cell_figures [tree_figures $out/reports/6_final_clocks.rpt]]
 
-# carry the detailed router's marker count, which the repair stage let through only at zero
-dict set figures drc_markers [route_markers $out/reports/5_4_repair_drc.rpt]
+# carry the detailed router's marker count, which the ECO stage lets through only at zero
+dict set figures drc_markers [route_markers $out/reports/5_5_eco_drc.rpt]
 
 # Estimate the static drop at TT with the bumps as the only feed, which the supply pins are.
 # The kit gives M8 and M9 no resistance, so they take the extraction rules' figures. The

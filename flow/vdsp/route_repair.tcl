@@ -28,32 +28,53 @@ foreach corner $stage_corners {
   read_spef -corner $corner $out/5_3_drt.spef
 }
 
-set before [net_pins]
+set before_repair [net_pins]
 
-# Repair slew and capacitance, setup at SS and hold at FF, keeping every buffer of the
-# partitions' branches, and legalize the new cells.
-repair_design
+# Repair slew and capacitance, setup at SS and hold at both corners, keeping every buffer of
+# the partitions' branches, and legalize the new cells. The whole top is routed again below,
+# which moves wires: on the third build, repaired to the limits, 21 pins came out over the slew
+# limit and four rotate inputs 3.3 ps under hold at SS in sign-off. So slew and capacitance are
+# repaired to a fifth and a tenth under their limits, and hold to 8 ps.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
 set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 detailed_placement
 check_placement -verbose
 global_connect
 check_supplies {VDD VSS}
 
-# Take the wires off every net whose pins changed or moved, and route those nets again. The
-# global router passes over every net that still has its detailed wires.
-set touched [unroute_touched $before]
-puts "repair: $touched nets to route again"
-# The repair's hold buffers on the 288 pass-through inputs crowd the band beside the stage-1
-# registers at the west edge, where the global router counts the detailed wires already in
-# place against its capacity: on the second build it stopped there with 109 gcell overflows
-# (8 at most in one gcell) after 50 extra iterations. The detailed router, whose markers stop
-# the stage below, judges those gcells instead; the overflow is reported.
+# Take the wires off every signal net and route the whole top again, globally and in detail.
+# On the second build the route of the touched nets alone stalled at 50 markers beside the
+# stage-1 registers; on the third, with no overflow, it held at 41 (M1 and M2 spacing and
+# shorts) for over ten passes and was stopped in its twentieth, while the first detailed route
+# of the same placement had ended clean in 17 minutes. The router is free to move every wire
+# only in a route of its own. Clock nets keep their wires off too, and their non-default rules.
+set before [net_pins]
+set changed 0
+foreach name [dict keys $before] {
+  incr changed [expr {![dict exists $before_repair $name] || [dict get $before_repair $name] ne [dict get $before $name]}]
+}
+puts "repair: $changed nets with changed or moved pins"
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+puts "repair: wires taken off $unrouted nets"
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-set overflow [route_overflow -allow_congestion -congestion_report_file $out/reports/5_4_repair_congestion.rpt]
+set overflow [route_overflow -congestion_report_file $out/reports/5_4_repair_congestion.rpt]
 puts "repair: overflow $overflow before the detailed route"
+if {$overflow > 0} {
+  error "repair: $overflow overflow, see $out/reports/5_4_repair_congestion.rpt"
+}
 set drc_report $out/reports/5_4_repair_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 64
 set markers [route_markers $drc_report]

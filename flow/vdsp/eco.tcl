@@ -1,0 +1,245 @@
+# Top: last slew, capacitance and hold fixes on the routed wires
+
+# The repair's full route moves wires again after its repair, so a few long nets of the strip
+# come out over the slew limit (21 pins on the third build), and hold moves by a few ps. Each
+# missed net's driver first takes its SLVT flavour, and cells on paths below the hold floor a
+# slower one; the kit draws the flavours alike but for the implant, so no wire moves. The
+# resizer then buffers the slew misses that are left and the whole top is routed again, and the
+# stage fails if markers or misses are left.
+set stage_corners {SS FF}
+source flow/common/open.tcl
+source flow/common/checks.tcl
+source flow/common/report.tcl
+source flow/common/extract.tcl
+source flow/common/routing.tcl
+source flow/common/reroute.tcl
+source flow/vdsp/checks.tcl
+source flow/vdsp/clocks.tcl
+open_stage 5_4_repair
+set block [ord::get_db_block]
+foreach corner $stage_corners {
+  read_spef -corner $corner $out/5_4_repair.spef
+}
+set ::clock_tree_built 1
+read_constraints
+check_top_constraints
+
+# Return the pins that break a slew, capacitance or fanout limit at either corner. Every row
+# that the report marks as violated must be read.
+proc electrical_misses {} {
+  set found {}
+  foreach corner $::stage_corners {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner
+    set text [sta::redirect_string_end]
+    set rows [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text]
+    if {[llength $rows] / 2 != [regexp -all {\(VIOLATED\)} $text]} {
+      error "electrical_misses: [regexp -all {\(VIOLATED\)} $text] violations at $corner, [expr {[llength $rows] / 2}] read"
+    }
+    foreach {row pin} $rows {
+      dict set found $pin 1
+    }
+  }
+  return [dict keys $found]
+}
+
+# Return the top's own cells that drive the nets of some pins.
+proc miss_drivers {pins} {
+  set drivers {}
+  foreach name $pins {
+    set net [get_nets -of_objects [get_pins $name]]
+    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {![[$inst getMaster] isBlock]} {
+        dict set drivers [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+
+set misses [electrical_misses]
+set misses_before [llength $misses]
+puts "eco: $misses_before pins over a limit"
+
+# threshold swaps on the missed nets' drivers
+set swapped 0
+foreach inst [miss_drivers $misses] {
+  set master [[$inst getMaster] getName]
+  if {[regsub {_(L|R)$} $master {_SL} name]} {
+    set faster [[ord::get_db] findMaster $name]
+    if {$faster ne "NULL"} {
+      $inst swapMaster $faster
+      incr swapped
+    }
+  }
+}
+set misses [electrical_misses]
+puts "eco: $swapped drivers swapped to SLVT, [llength $misses] pins over a limit"
+
+# Hold at both corners. Sign-off's first run on the third build read hold at SS -3.3 ps on four
+# rotate inputs from the slices: the partitions' registers arrive up to 137 ps before the top's
+# at SS and only 43 ps before at FF, so the slow corner's hold binds there, where the flow's
+# repair, which met it at FF, had little room after the full route moved the wires. No path
+# may end below the floor at either corner: each cell of its data path takes its next slower
+# flavour where setup at SS through it keeps the guard and no slew miss is added. A path with
+# no such cell is passed over and named.
+set hold_floor 6.0
+set setup_guard 10.0
+
+# Return the worst hold path at a corner whose endpoint is not among those passed over.
+proc worst_hold_path {corner passed} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -endpoint_path_count 1 \
+      -group_path_count [expr {[llength $passed] + 1}]] {
+    if {[lsearch -exact $passed [get_full_name [get_property $path endpoint]]] < 0} {
+      return $path
+    }
+  }
+  return ""
+}
+
+# Return the top's own cells on a path's data path, in order, each once.
+proc path_cells {path} {
+  set insts {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock] && [lsearch -exact $insts $inst] < 0} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# Return the worst setup slack at SS through a cell's outputs, in ps.
+proc setup_through {inst} {
+  set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  set paths [find_timing_paths -path_delay max -corner SS -through $outputs]
+  if {$paths eq ""} {
+    return inf
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set slew_count [llength [electrical_misses]]
+set slowed 0
+set hold_passed {}
+foreach corner {SS FF} {
+  while {1} {
+    set path [worst_hold_path $corner $hold_passed]
+    if {$path eq "" || [get_property $path slack] >= $hold_floor} {
+      break
+    }
+    set moved 0
+    foreach inst [path_cells $path] {
+      if {![regsub {_SL$} [[$inst getMaster] getName] {_L} name] && ![regsub {_L$} [[$inst getMaster] getName] {_R} name]} {
+        continue
+      }
+      set slower [[ord::get_db] findMaster $name]
+      if {$slower eq "NULL"} {
+        continue
+      }
+      set previous [$inst getMaster]
+      $inst swapMaster $slower
+      if {[setup_through $inst] < $setup_guard || [llength [electrical_misses]] > $slew_count} {
+        $inst swapMaster $previous
+      } else {
+        incr moved
+        incr slowed
+      }
+    }
+    if {$moved == 0} {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      lappend hold_passed $endpoint
+      puts "eco: hold [format %.1f [get_property $path slack]] ps at $corner at $endpoint, no cell left to slow"
+    }
+  }
+}
+puts "eco: $slowed cells slowed for hold, worst hold [format %.1f [sta::worst_slack -min -corner SS]] ps at SS,\
+  [format %.1f [sta::worst_slack -min -corner FF]] ps at FF"
+
+# Buffer what is left. The resizer times the nets that it changes on Steiner trees of the
+# placement, and every other net on its extracted wires.
+set touched 0
+set markers 0
+if {[llength $misses]} {
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+  estimate_parasitics -placement
+  foreach corner $stage_corners {
+    read_spef -corner $corner $out/5_4_repair.spef
+  }
+  set before [net_pins]
+  repair_design -slew_margin 20 -cap_margin 10
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  check_supplies {VDD VSS}
+
+  # Route the whole top again, as the repair does: on the third build a route of the 35 touched
+  # nets alone held at 35 markers (M1 and M2 spacing) from its third pass on.
+  set touched [unroute_touched $before]
+  puts "eco: $touched nets with changed or moved pins"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+  set overflow [route_overflow -congestion_report_file $out/reports/5_5_eco_congestion.rpt]
+  if {$overflow > 0} {
+    error "eco: $overflow overflow, see $out/reports/5_5_eco_congestion.rpt"
+  }
+  set drc_report $out/reports/5_5_eco_drc.rpt
+  detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 64
+  set markers [route_markers $drc_report]
+  puts "eco: $markers violations left"
+} else {
+  set drc_report $out/reports/5_5_eco_drc.rpt
+  file copy -force $out/reports/5_4_repair_drc.rpt $drc_report
+}
+save_stage 5_5_eco
+
+# report on the extracted routes, and fail on markers or misses left
+if {$touched > 0} {
+  extract_routed $out/5_5_eco.spef
+} else {
+  file copy -force $out/5_4_repair.spef $out/5_5_eco.spef
+  foreach corner $stage_corners {
+    read_spef -corner $corner $out/5_5_eco.spef
+  }
+}
+
+# The new route can leave a few other pins over a limit: their drivers take the SLVT flavour
+# too, which moves no wire, so the extraction stands.
+set misses [electrical_misses]
+if {[llength $misses]} {
+  set late_swaps 0
+  foreach inst [miss_drivers $misses] {
+    if {[regsub {_(L|R)$} [[$inst getMaster] getName] {_SL} name] && [set faster [[ord::get_db] findMaster $name]] ne "NULL"} {
+      $inst swapMaster $faster
+      incr late_swaps
+    }
+  }
+  incr swapped $late_swaps
+  puts "eco: $late_swaps more drivers swapped to SLVT after the route"
+  save_stage 5_5_eco
+}
+set misses_after [llength [electrical_misses]]
+set figures [dict merge [timing_figures 5_5_eco] [block_figures] [tree_figures $out/reports/5_5_eco_clocks.rpt]]
+dict set figures swapped $swapped
+dict set figures slowed $slowed
+dict set figures hold_SS_ps [format %.1f [sta::worst_slack -min -corner SS]]
+dict set figures nets_rerouted $touched
+dict set figures electrical_before $misses_before
+dict set figures electrical_after $misses_after
+dict set figures drc_markers $markers
+write_figures 5_5_eco $figures
+if {$markers > 0 || $misses_after > 0} {
+  file rename -force $out/5_5_eco.odb $out/5_5_eco_open.odb
+  error "eco: $markers markers and $misses_after pins over a limit left, see $drc_report and 5_5_eco_open.odb"
+}
