@@ -168,10 +168,13 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_gds.key $(TOP_BUILD)/6_final.odb
 	  $(foreach level,$(filter-out $(TOP_BLACK_BOXES),$(PARTITIONS)),--block $(level)) --top vdsp \
 	  $(TOP_BUILD)/6_final.def $@
 
-# small layout picture of the placed top for the run records
-top-layout-png: $(TOP_BUILD)/4_3_place.odb
-	@$(ODB_PYTHON) scripts/layout_geometry.py $(TOP_BUILD)/4_3_place.odb $(TOP_BUILD)/4_3_place.json
-	@$(PYTHON_EXE) scripts/layout_png.py $(TOP_BUILD)/4_3_place.json runs/vdsp_place.png --width 640
+# small layout picture of the placed top, or of its final layout with TOP_LAYOUT_STAGE=6_final,
+# for the run records
+TOP_LAYOUT_STAGE ?= 4_3_place
+TOP_LAYOUT_NAME := $(if $(filter 6_final,$(TOP_LAYOUT_STAGE)),final,place)
+top-layout-png: $(TOP_BUILD)/$(TOP_LAYOUT_STAGE).odb
+	@$(ODB_PYTHON) scripts/layout_geometry.py $(TOP_BUILD)/$(TOP_LAYOUT_STAGE).odb $(TOP_BUILD)/$(TOP_LAYOUT_STAGE).json
+	@$(PYTHON_EXE) scripts/layout_png.py $(TOP_BUILD)/$(TOP_LAYOUT_STAGE).json runs/vdsp_$(TOP_LAYOUT_NAME).png --width 640
 
 else
 

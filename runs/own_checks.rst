@@ -401,3 +401,59 @@ failed on setup only, at -55.2 ps from control's last chain flop (``mv_s3_src[23
 top's ``scan_out[38]`` port, which the functional constraints time at half the core period;
 inside the slices -6.5 ps and inside control +2.4 ps (placed estimates), and hold passed
 (+13.8 ps).
+
+Routed levels
+-------------
+
+On the final layouts (slice eighth pass, control run 16, top third build, commit ``78bc0b7``)
+``make own-flat OWN_INPUT=routed OWN_JOBS=2`` read each level's netlist and its extraction from
+``6_final.odb`` (``scripts/own/level_views.tcl``; the netlists now leave out fill and taps,
+which had made 4.35 million instances of the flat top, against 236,900), with propagated
+clocks. ``make own-reset-x`` passed (2,464 samples, none unknown), and ``make own-scan-shift``
+passed on every level's final database: the top's 44 chains shift 731 bits each through their
+traced length.
+
+Flat timing failed in four of its six runs. Inside every level it passes at every corner
+(setup at SS: slices +18.3 ps, control +16.2 ps, top +137.3 ps; hold at SS: slices +17.3 ps,
+control +8.1 ps, top +29.2 ps). Every miss lies at a top-level port:
+
+.. list-table:: Worst flat slack on the routed levels (ps)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+     - Worst miss
+   * - func SS
+     - -118.7
+     - -91.8
+     - control's last chain flop into ``scan_out[38]``; ``scan_in[40]`` into a rotate register
+   * - func TT
+     - +9.7
+     - -55.6
+     - ``scan_in[40]``, then ``axi_rdata`` into control's load return register
+   * - func FF
+     - +109.2
+     - -5.3
+     - ``scan_in[40]``, ``axi_rdata[200]`` (-3.5)
+   * - shift SS
+     - +239.7
+     - -42.3
+     - ``scan_in[40]``, ``scan_in[41]`` (-19.3), ``axi_rdata[130]`` (-9.6)
+   * - shift TT
+     - +429.2
+     - -15.1
+     - ``scan_in[40]``
+   * - shift FF
+     - +534.6
+     - +2.8
+     -
+
+The cause is the reference of the port budgets. Each budget counts from the mean clock
+arrival of the registers. At the top with the partitions' views, and in sign-off, that mean
+is the top's own registers' (719.8 ps at SS); flat, it takes in the partitions' 120,000
+registers too, which the top's tree delivers 136 ps earlier at SS, 78 ps at TT and 43 ps at FF
+(``partition_offset`` in ``vdsp_route``), so the flat reference sits at 609.8 ps at SS. An
+input then holds against a reference 110 ps earlier than the top's own flow saw, and an
+output has 110 ps less. The fix lies in the top's clock tree: each partition's registers must
+arrive with the top's at every corner, not only within bounds at the worse one.

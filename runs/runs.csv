@@ -87,3 +87,10 @@ vdsp_route,vdsp,4_3_place,-31.7,-31.7,-66.7,,,1828.2,70.83,13887,2026-12-22,b8d4
 vdsp_route,vdsp,5_1_cts,39.8,0.0,7.1,,,1892.6,70.87,14398,2026-12-22,b8d4fbb
 vdsp_route,vdsp,5_2_grt,28.2,0.0,4.5,0,,1917.6,70.88,14615,2026-12-22,b8d4fbb
 vdsp_route,vdsp,5_3_drt,-18.4,-22.3,-15.6,,0,1917.6,70.88,14615,2026-12-22,39788c5
+vdsp_route,vdsp,4_3_place,-31.1,-31.1,-66.7,,,1883.1,70.86,14426,2026-12-23,61dc1f2
+vdsp_route,vdsp,5_1_cts,40.1,0.0,5.1,,,1919.8,70.89,14653,2026-12-23,61dc1f2
+vdsp_route,vdsp,5_2_grt,29.1,0.0,5.2,0,,1950.1,70.9,14829,2026-12-23,61dc1f2
+vdsp_route,vdsp,5_3_drt,-3.6,-3.6,-6.9,,0,1950.1,70.9,14829,2026-12-23,61dc1f2
+vdsp_route,vdsp,5_4_repair,6.8,0.0,6.3,0,0,1975.4,70.92,15004,2026-12-23,b41d70e
+vdsp_route,vdsp,5_5_eco,33.6,0.0,6.9,,0,1980.8,70.92,15035,2026-12-23,78bc0b7
+vdsp_route,vdsp,6_final,32.7,0.0,6.5,,0,1980.8,70.92,15035,2026-12-23,78bc0b7

@@ -362,3 +362,114 @@ inputs misses hold by up to 15.6 ps at FF into a stage-1 register that stands wi
 its pin, and the repair's delay cells all land in that band. The fix is structural: the
 inputs' own port buffers as delay cells, or a stage-1 band wide enough for them, and either
 reruns the top from placement.
+
+Third build: a lane for the pass-through inputs, and the whole top routed again after repair
+--------------------------------------------------------------------------------------------
+
+On the second build the cause of the stalled repair route lay in the floorplan. Stage 1's
+region began at the west edge, and the placer kept every other cell out of it, so each
+input's port buffer, reset gate and repair's hold buffers stood east of the registers: the
+signal ran from its pin across the region and back. In ``5_3_drt.odb`` the region's west half
+(x 0 to 6 um) held nothing but taps, the registers stood at x 6 to 12 um, and the column at x
+12 to 14 um held 465 HB4 cells, 171 gates and 39 buffers, over its area. The hold need itself
+came from the clock: the inputs are timed from ``pt_clk``'s mean arrival with no outside
+delay, and with the routed wires stage 1 arrived 26 ps after stage 2 at FF (354.4 against
+328.3 ps), 13 ps after the mean, where the placement's balance had left them level.
+
+Commit ``61dc1f2`` made four changes, each from one of those reports:
+
+- Stage 1's region moved to x 10 to 22 um, and the legalization stage lays each input's cone
+  along its pin's height in the lane west of it: the port buffer at the pin, two HB4 delay
+  cells (about 70 ps at FF), the inverter and the reset gate, then the register.
+- The pass-through taps are balanced with stage 1 20 ps ahead of stage 2 (the CTS log gives
+  -17.5 ps after one delay stage on the east tap).
+- The partitions' reset and test branches get a BUFx12f halfway along the strip to each
+  climbing channel: the core reset into ``u_slice3`` had missed by -18.4 ps behind an
+  unrepeated 160 um wire with 336 ps of slew.
+- The global route's repair works to 20% under the slew limit and 10% under the capacitance
+  limit, since 168 pins had broken the slew limit after the detailed route against 44 there.
+
+.. list-table:: Third build, from placement to detailed route (14 threads)
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Between registers (ps)
+     - Hold (ps)
+     - Cells
+     - Overflow
+     - Minutes
+   * - Placement
+     - -31.1
+     - +735.2
+     - -66.7
+     - 14,426
+     -
+     - 3.2
+   * - Clock tree and repair
+     - +40.1
+     - +340.2
+     - +5.1
+     - 14,653
+     -
+     - 6.1
+   * - Global route and repair
+     - +29.1
+     - +360.4
+     - +5.2
+     - 14,829
+     - 0
+     - 4.3
+   * - Detailed route, extracted
+     - -3.6
+     - +383.8
+     - -6.9
+     - 14,829
+     -
+     - 17.0
+
+In ``4_3_place.odb`` the lane holds the 288 port buffers at x 0 to 2 um, the 576 delay cells
+at 2 to 6 um, the inverters at 6 to 8 um and the reset gates at 8 to 10 um, and the registers
+stand at 14 to 22 um. After the detailed route (clean after its seventh pass) no
+pass-through input misses hold: the one miss at FF (-6.9 ps) is a scan input into a rotate
+register, and stage 1 arrives 8 ps before the mean and stage 2 8 ps after it (315.5 and
+331.5 ps at FF). Setup misses by -3.6 ps, 33 pins break the slew limit at SS, and global
+routing had 14 such pins.
+
+The repair on those wires changed 316 nets (2,047 on the second build) and its incremental
+global route had no overflow. Its detailed route of the touched nets went from 2,632 markers
+to 135, 100, 66, 50 and 41, held at 41 (M1 and M2 spacing, six M2 shorts) from the fifth
+pass to the eighteenth, and rose to 166 in the optimization passes; it was stopped in its
+twentieth. The same placement had routed clean from scratch, so the repair stage now takes
+the wires off every signal net after its repair and routes the whole top again, globally
+and in detail. Run so, the stage ended clean in 20.8 minutes at 14 threads: setup +20.6 ps,
+between registers +379.7 ps, hold +4.8 ps at FF, 14,898 cells, no overflow, with 21 pins
+over the slew limit at SS from the moved wires.
+
+A sign-off run of the logic, layout, timing and LVS groups on that layout
+(``--only logic,layout,timing,lvs,levels``, 57 minutes, most of it in the routing check)
+failed on five checks and passed sixteen, among them clocks, sdc, constrained, exceptions,
+grid, power, ir (0.84% on each rail), routing, macros, equiv and rtl:
+
+- structure: the AXI4 constant outputs and unread inputs listed under ``[[allow]]`` match no
+  finding at the top, where they are pins of control's view; control's configuration keeps
+  them.
+- crossings: the top's configuration listed none of its 234 crossings. They are now listed
+  by scheme: the four reset synchronizers and the ring's core-in-reset flag, the ring
+  handshake's two synchronizers, the response fields held for the acknowledge (qualified),
+  the request fields into control's configuration port and the scan inputs in functional
+  mode (other, since what qualifies them lies inside control's view or in the mode), and
+  control's tied AXI4 outputs (static).
+- lvs: the two mirrored slices stood one outline west of their places in the GDS (KLayout's
+  DEF reader on an FN block). The GDS stream now moves each hardened block to its DEF place.
+- slack: hold at SS -3.3 ps on four rotate inputs from the slices, whose registers arrive up
+  to 137 ps before the top's at SS and 43 ps before at FF.
+- electrical: the 21 slew pins above.
+
+The repair now works to 20% under the slew limit and 10% under the capacitance limit and
+repairs hold to 8 ps, since its full route moves wires, and a last stage (``5_5_eco``) swaps
+the drivers of pins over a limit to SLVT, slows cells on paths below a 6 ps hold floor at SS
+and FF, and buffers what is left with another full route (commit ``b41d70e``). The repair
+then gave setup +6.8 ps, between registers +388.8 ps, hold +6.3 ps at FF, 15,004 cells, and
+ten slew pins; the ECO stage swapped nine drivers (one pin left), slowed 24 cells (hold
++7.1 ps at SS, +6.7 ps at FF), and its repair with the margins buffered 65 nets.

@@ -4,6 +4,7 @@
 # M5 for clock nets as in the placement stages, and every slack that rests on it is an estimate.
 set stage_corners TT
 source flow/common/open.tcl
+source flow/common/netlist.tcl
 set database $::env(DATABASE)
 set folder $::env(OUT)
 file mkdir $folder
@@ -30,6 +31,7 @@ if {![file exists $spef]} {
   error "level_views: no parasitics from $database, which may not be routed"
 }
 
-# write the netlist beside it
-write_verilog $folder/$level.v
+# Write the netlist beside it, without the cells that no Liberty describes (fill and taps):
+# with them the flat top had 4.35 million instances instead of about 236,000.
+write_verilog -remove_cells [physical_only_masters] $folder/$level.v
 puts "level_views: wrote $folder/$level.v and $spef, $::env(WIRES) wires"
