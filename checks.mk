@@ -3,7 +3,8 @@
 LEVELS := lane_slice control vdsp
 SIGNOFF_CORES ?= 4
 
-.PHONY: ci lock model bench ci-function ci-early-lane_slice ci-early-control ci-early-vdsp unit signoff
+.PHONY: ci lock model bench ci-function ci-early-lane_slice ci-early-control ci-early-vdsp unit signoff \
+  signoff-build-lane_slice signoff-build-control
 
 # compare the locked limits
 lock:
@@ -68,14 +69,31 @@ ci: lock model
 	[ $$failed = 0 ]
 
 # Every level from its RTL to GDS, the whole sign-off of each, and the project's own checks.
-# It takes hours, so it runs outside CI. Each check runs even when an earlier one fails.
+# It takes hours, so it runs outside CI, and each check runs even when an earlier one fails.
+# The partitions are built side by side at the thread counts of their recorded runs, because a
+# route repeats exactly only at the same count, and the kit's Liberty is copied once before them.
+# SIGNOFF_FLAGS=--record records the sign-off runs.
+SIGNOFF_FLAGS ?=
+signoff-build-lane_slice:
+	$(MAKE) --no-print-directory route LEVEL=lane_slice THREADS=8
+signoff-build-control:
+	$(MAKE) --no-print-directory route LEVEL=control THREADS=7
 signoff:
-	$(MAKE) --no-print-directory route LEVEL=lane_slice
-	$(MAKE) --no-print-directory route LEVEL=control
-	$(MAKE) --no-print-directory top-gds
-	@status=0; for level in $(LEVELS); do \
-	  echo "== signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
+	@$(MAKE) --no-print-directory build/kit/copied
+	$(MAKE) --no-print-directory -j 2 signoff-build-lane_slice signoff-build-control
+	$(MAKE) --no-print-directory views BUILD_PARTITIONS=no TOP_THREADS=4
+	$(MAKE) --no-print-directory top-gds BUILD_PARTITIONS=no TOP_THREADS=14
+	@mkdir -p build/signoff
+	@status=0; \
+	for level in lane_slice control; do \
+	  ( signoff run signoff/$$level.toml -j 3 $(SIGNOFF_FLAGS) > build/signoff/$$level.log 2>&1; \
+	    echo $$? > build/signoff/$$level.rc ) & \
+	done; \
+	signoff run signoff/vdsp.toml -j 9 $(SIGNOFF_FLAGS) > build/signoff/vdsp.log 2>&1; echo $$? > build/signoff/vdsp.rc; \
+	wait; \
+	for level in $(LEVELS); do \
+	  echo "== signoff: $$level"; tail -n 3 build/signoff/$$level.log; \
+	  [ "$$(cat build/signoff/$$level.rc)" = 0 ] || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \
 	exit $$status

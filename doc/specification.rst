@@ -955,10 +955,19 @@ each run of at most 120 um of its registers (seven gates, three copies each).
 The top's ``clk`` pin stands on the south edge under the middle channel. Its
 root buffer in the strip drives a tap for the top's own registers and a trunk
 up the middle channel to the north channel, where a branch runs to each
-partition's ``clk`` pin. Each partition's pin must arrive, with the insertion
-that its timing view gives, together with the mean of the top's own
-registers, and is never let arrive late at either corner, since control's
-AXI4 inputs have no room for hold buffers. ``pt_clk`` enters on the west edge
+partition's ``clk`` pin. The trunk and branches are BUFx10 repeaters at most
+45 um apart. Each partition's registers, at its pin's arrival plus the
+insertion that its timing view gives, must arrive together with the mean of
+the top's own registers. A partition may come up to 15 ps late at FF and is
+never late at SS, since control's AXI4 inputs have no room for hold buffers.
+
+The top's own registers are delayed to the partitions' arrival by a line of
+BUFx10 stages 40 um apart ahead of their tap, built like the branches, so
+that the delays of both scale alike from SS to FF. Wire delay does not scale
+with the corner. The partitions' paths carry about 90 ps of it, in their own
+trees and the branches, against about 20 ps in the strip's tree, and a line
+of light delay buffers at one spot, all cell delay, left the partitions 53 to
+98 ps earlier at SS than at FF against the top's registers. ``pt_clk`` enters on the west edge
 of the strip, and its trunk runs to the strip's centre, from where two
 branches of equal length and equal stages reach a tap in each stage's
 region, so that stage 1 and stage 2 arrive together. ``ring_clk`` has a tree

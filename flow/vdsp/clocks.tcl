@@ -73,6 +73,37 @@ proc clock_buffer {net loads cell location name} {
   return $buffer
 }
 
+# Return the centre of a pin's cell in microns.
+proc cell_centre {pin} {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Put repeaters, evenly spaced and no more than a span apart, on the clock wire from a net's
+# driver to one of its loads, along the path that runs from the load across to the driver's x
+# and then to its y. Return their count.
+proc repeat_clock_wire {pin span cell name} {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  lassign [cell_centre $driver] from_x from_y
+  lassign [cell_centre $pin] x y
+  set across [expr {abs($from_x - $x)}]
+  set length [expr {$across + abs($from_y - $y)}]
+  set count [expr {int(ceil($length / $span)) - 1}]
+  set load $pin
+  for {set k 1} {$k <= $count} {incr k} {
+    set distance [expr {$k * $length / ($count + 1)}]
+    if {$distance <= $across} {
+      set point [list [expr {$x + ($from_x > $x ? 1 : -1) * $distance}] $y]
+    } else {
+      set point [list $from_x [expr {$y + ($from_y > $y ? 1 : -1) * ($distance - $across)}]]
+    }
+    set buffer [clock_buffer [get_nets -of_objects $load] [list $load] $cell $point ${name}_$k]
+    set load [get_pins -of_objects $buffer -filter "direction == input"]
+  }
+  return $count
+}
+
 # Return the clock pins that a net drives, the inputs of its buffers and gates included.
 proc net_loads {net} {
   return [get_pins -of_objects $net -filter "direction == input"]
@@ -80,8 +111,9 @@ proc net_loads {net} {
 
 # Delay a clock pin by stages of a delay buffer at a location until a measure, a command that
 # returns how late something arrives against its target, is no more than the tolerance early.
-# Return the stages.
-proc delay_clock {pin measure tolerance cell location} {
+# With a hop, an x and y offset, the stages stand alternately at the location and a hop from
+# it, so that each drives a wire of that length. Return the stages.
+proc delay_clock {pin measure tolerance cell location {hop {0.0 0.0}}} {
   set name [string map {/ _ [ _ ] _} [get_full_name $pin]]_delay
   set stages 0
   estimate_parasitics -placement
@@ -89,19 +121,23 @@ proc delay_clock {pin measure tolerance cell location} {
     if {$stages == 40} {
       error "delay_clock: [get_full_name $pin] still arrives early after 40 stages"
     }
-    clock_buffer [get_nets -of_objects $pin] [list $pin] $cell $location ${name}_[incr stages]
+    incr stages
+    set point [lmap base $location offset $hop {expr {$base + ($stages % 2) * $offset}}]
+    clock_buffer [get_nets -of_objects $pin] [list $pin] $cell $point ${name}_$stages
     estimate_parasitics -placement
   }
   return $stages
 }
 
-# Return how late a partition's registers arrive against the top's clk registers, the later
-# of the slow and fast corners.
+# Return how late a partition's registers arrive against the top's clk registers: the later of
+# the slow corner's offset and the fast corner's less the lateness allowed there.
+set fast_lateness 15e-12
 proc partition_offset {pin} {
   set cell [get_property [get_cells [lindex [split [get_full_name $pin] /] 0]] ref_name]
   set offsets {}
-  foreach corner {SS FF} {
-    lappend offsets [expr {[pin_arrival $pin clk $corner] + [view_insertion $cell $corner] - [register_mean clk $corner]}]
+  foreach corner {SS FF} allowed [list 0.0 $::fast_lateness] {
+    lappend offsets [expr {[pin_arrival $pin clk $corner] + [view_insertion $cell $corner] \
+      - [register_mean clk $corner] - $allowed}]
   }
   return [tcl::mathfunc::max {*}$offsets]
 }

@@ -109,6 +109,17 @@ set north_root [clock_buffer $trunk_net $north_loads $trunk_buffer [list $middle
 clock_buffer $trunk_net [get_pins -of_objects $north_root -filter "direction == input"] $trunk_buffer \
   [list $middle_channel [expr {$strip_top + $slice_height / 2}]] clk_channel
 
+# Repeat the trunk and branch wires at most every 45 um. Their wire delay does not scale with
+# the corner as the strip's delay buffers do: with up to 85 ps of it on the outer slices'
+# branches, the partitions came 98 ps earlier against the top's registers at SS than at FF.
+set repeaters 0
+foreach pin [get_pins -of_objects [get_cells {clk_channel* clk_north* clk_west* clk_east* clk_u_*}] \
+  -filter "direction == input"] {
+  set name clk_repeat_[get_full_name [get_cells -of_objects $pin]]
+  incr repeaters [repeat_clock_wire $pin 45.0 $trunk_buffer $name]
+}
+puts "cts: $repeaters repeaters on the clk trunk and branches"
+
 # pt_clk trunk
 
 # The pass-through clock enters on the west edge of the strip. Its trunk runs to the strip's
@@ -168,15 +179,23 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Balance the partitions against the top's registers: each partition's clk pin, plus the
-# insertion its view gives, must arrive with the mean of the top's own clk registers. Branches
-# of different kinds scale differently from the slow corner to the fast one, and a partition is
-# never let arrive late at either, since its inputs from the AXI4 pins have no room above
-# control for hold buffers. When a partition comes late, the strip's tree is delayed first.
+# insertion its view gives, must arrive with the mean of the top's own clk registers. The
+# partitions' own trees hold more wire delay than the strip's, so the two corners cannot both
+# meet. A partition may arrive up to 15 ps late at FF (fast_lateness) and never late at SS,
+# which puts the smaller share on the hold of control's AXI4 inputs, with no room above control
+# for hold buffers. When a partition comes late, the strip's tree is delayed first.
 set tolerance 10e-12
 set tap_input [get_pins -of_objects $strip_tap -filter "direction == input"]
-set stages [delay_clock $tap_input {partition_lead} $tolerance $delay_buffer \
-  [list $middle_channel [expr {$strip_middle + 2.0}]]]
-puts "cts: strip tree delayed by $stages stages for the latest partition"
+
+# Delay the strip's tree by a line built as the branches are, trunk buffers 40 um apart, so
+# that its delay scales with the corner as theirs does. With light delay buffers at one spot,
+# whose delay is all cell delay, the top's registers came 53 to 70 ps later against the
+# partitions' at SS than at FF. The line zigzags up and down the middle channel beside the
+# trunk: in the strip, the global route took its wires round the crowded centre, which made
+# them half as slow again as the branches' wires.
+set stages [delay_clock $tap_input {partition_lead} $tolerance $trunk_buffer \
+  [list $middle_channel [expr {$strip_top + 55.0}]] {0.0 -40.0}]
+puts "cts: strip tree delayed by a line of $stages stages for the latest partition"
 
 # Hang the clock gates on the net into the strip tap, and delay each until its registers
 # arrive with the free ones.

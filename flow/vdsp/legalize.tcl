@@ -56,7 +56,26 @@ foreach net [$block getNets] {
 
 # Split the top's own scan enable into three branches: pass-through stage 1 at the west end,
 # stage 2 at the east end and the rest at the centre. On one net, repair strings its buffers
-# into a chain along the strip that is slower than the bound at the far end.
+# into a chain along the strip that is slower than the bound at the far end. The partitions'
+# branch stays on the net alone with the three buffers, so that repair never has to move loads
+# off a net with a load that it may not touch (RSZ-3006).
+proc scan_enable_branch {net loads name location} {
+  # Lift dont_touch from the net's other loads meanwhile: insert_buffer refused the net with
+  # one of them on it (ODB-1211).
+  set kept {}
+  foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend kept $inst
+    }
+  }
+  insert_buffer -net $net -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L -location $location \
+    -buffer_name $name -net_name $name
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+}
 foreach stage {pt_stage1_data* pt_out_data*} {
   set loads [get_pins -of_objects [get_cells $stage] -filter "lib_pin_name == SE"]
   set net [get_nets -of_objects [lindex $loads 0]]
@@ -67,10 +86,17 @@ foreach stage {pt_stage1_data* pt_out_data*} {
   }
   set location [list [expr {double([$box xMin]) / [$block getDbUnitsPerMicron]}] \
     [expr {double([$box yMin]) / [$block getDbUnitsPerMicron]}]]
-  set name [string trimright $stage *]_scan_en
-  insert_buffer -net $net -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L -location $location \
-    -buffer_name $name -net_name $name
+  scan_enable_branch $net $loads [string trimright $stage *]_scan_en $location
 }
+set rest {}
+foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![$inst isDoNotTouch] && ![string match pt_*_scan_en* [$inst getName]]} {
+    lappend rest $pin
+  }
+}
+scan_enable_branch $net $rest strip_scan_en $location
+puts "legalize: scan enable in two stage branches and [llength $rest] loads behind strip_scan_en"
 
 # repair slew, capacitance, fanout and setup
 repair_design
