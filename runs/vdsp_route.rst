@@ -473,3 +473,72 @@ and FF, and buffers what is left with another full route (commit ``b41d70e``). T
 then gave setup +6.8 ps, between registers +388.8 ps, hold +6.3 ps at FF, 15,004 cells, and
 ten slew pins; the ECO stage swapped nine drivers (one pin left), slowed 24 cells (hold
 +7.1 ps at SS, +6.7 ps at FF), and its repair with the margins buffered 65 nets.
+
+The final stage (fill, extraction, netlist and the bumps' feed points) read +32.7 ps, between
+registers +387.3 ps and hold +6.5 ps at FF, 15,035 cells, SLVT 27.96% of cells, and the GDS
+stream moved both hardened blocks to their DEF places. The ``clk`` registers of the top
+spread over 102.3 ps at SS and 41.2 ps at FF, and the partitions' registers arrived 136.0 ps
+before the top's own at SS, 78 ps at TT and 42.7 ps at FF. A whole sign-off run on that
+layout (``signoff run signoff/vdsp.toml -j 10 --record``) had passed design, size,
+structure, equivalence, rtl, bench, coverage, gate-level simulation, crossings, mutants and
+placement when the machine was replaced, which ended it and emptied the build folder. Its
+other checks, and the top's flat timing at the ports (``own_checks``), are judged on the
+next build.
+
+Fourth build: one clock balance at every corner
+-----------------------------------------------
+
+The flat timing of the third build failed only at the top's ports, because the partitions'
+registers arrived 136 ps before the top's at SS but 43 ps before at FF, and the port
+budgets count from one mean. A trial on views of the partitions' global routes (written
+from those databases with estimated wires, in a separate build folder, so that its figures
+only compare the trees) traced every hop of the two paths at each corner:
+
+.. list-table:: Clock paths after the tree stage, SS / FF (ps)
+   :header-rows: 1
+
+   * - Path
+     - Cell delay
+     - Wire delay
+   * - Top to ``u_slice0/clk``, BUFx10 hops up to 160 um
+     - 217.0 / 120.6
+     - 89.0 / 85.5
+   * - ``u_slice0``'s own tree (view, split by the corner ratio)
+     - about 242 / 131
+     - about 44 / 44
+   * - Strip tap to a top register, 28 BUFx2 delay stages at one spot
+     - 678.3 / 370.6
+     - 24.7 / 24.9
+
+Wire delay does not scale with the corner, so a balance met at FF (the binding corner,
+since a partition was never let arrive late) left the partitions 98 ps early at SS. Three
+changes, tried in turn on the same views, brought both corners together:
+
+.. list-table:: Partitions' registers against the top's mean, SS / FF (ps)
+   :header-rows: 1
+
+   * - Tree
+     - After the tree stage
+     - After the global route
+   * - Third build's tree
+     - -112.9 to -80.5 / -14.9 to -11.6
+     -
+   * - Repeaters every 45 um on the trunk and branches
+     - -72.3 to -53.2 / -4.7 to +0.1
+     -
+   * - And the strip's delay as a BUFx10 line, 40 um hops in the strip's centre
+     - -6.4 to +5.7 / -11.8 to -3.0
+     - -132.1 to -114.3 / -103.1 to -87.4
+   * - And the line zigzagging in the middle channel instead
+     - -12.5 to +11.8 / -13.7 to +2.9
+     - -16.0 to +13.3 / -21.7 to +2.7
+
+In the strip's centre the global route took the line's wires round 1,000 crossing nets,
+which made each hop 2 to 4 ps slower than a branch hop and the line 136 ps slower in all;
+the middle channel carries fewer than 90 nets. A partition may now come 15 ps late at FF,
+and the balance is met at SS. On the global route the trial read -3.7 ps (a slice's scan
+output into its ``scan_out`` port, which the slices' early clock had hidden), hold
++7.0 ps and no overflow. The placement stage also failed on these views at the scan
+enable's split (RSZ-3006): the partitions' scan enable branch, which repair may not touch,
+hung on the same net. The split now puts every remaining load behind a buffer of its own
+and lifts the branch's dont_touch for the insertions (commit ``620da0a``).

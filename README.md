@@ -42,110 +42,45 @@ estimate.
 | Control utilization | 54% | 19.75% on run 16's final layout, missed: its height is set by the upright instruction memories | `control_route` run 16 |
 | SLVT share of cells | at most 35% | slice 12.9% (eighth pass), control 8.6% (run 16), top 28.0% (third build), on the final layouts | `lane_slice_route`, `control_route`, `vdsp_route` |
 | Clock skew at SS / FF | | on the extracted final layouts: slice 57.7 / 44.0 ps (seventh and eighth passes; 151.8 ps at SS on the fifth), control 54.9 / 39.6 ps (runs 15 and 16, with the store queue's clock gates split; 134.7 / 143.2 ps on run 13); top `clk` 102.3 / 41.2 ps over its own registers (third build, final layout) | `lane_slice_route` eighth pass, `control_route` run 16, `vdsp_route` third build |
+| Partitions' registers against the top's mean clock | at most 58.8 ps (5% of the core period) | third build, final layout: -136.0 ps at SS, -78 ps at TT, -42.7 ps at FF, missed; fourth build's tree on a trial with the partitions' global-route views: -16.0 to +13.3 ps at SS and -21.7 to +2.7 ps at FF after the global route, an estimate | `vdsp_route` third and fourth builds |
 | Outline | about 2.5 to 1 | 644.8 x 266.0 um (2.42 to 1), the top's final layout on the routed partitions' outlines (specification, Floorplan) | `vdsp_route` third build |
 | Channels between partitions | at most 12 um | 11.88, 11.88, 11.88; north 11.88 | top trial floorplan |
 | Static IR drop | 0.6% a partition, 2.4% top | not measured yet | |
 | Placed cells | about 139,000 | about 236,900 (4 x 46,843 + 34,470 + 15,035 top, on the final layouts), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Whole sign-off at every level | SIGNOFF PASS | control: SIGNOFF PASS, 27 checks pass (run 16); slice: SIGNOFF PASS, 27 checks pass (eighth pass); both on databases of commit `453daa5`, recorded; top not run | `control_route` run 16, `lane_slice_route` eighth pass |
+| Whole sign-off at every level | SIGNOFF PASS | control: SIGNOFF PASS, 27 checks pass (run 16); slice: SIGNOFF PASS, 27 checks pass (eighth pass); both on databases of commit `453daa5`, recorded; top: the third build's run was cut off by a machine replacement after 11 checks had passed, and a discovery run on its layout before the ECO stage failed structure, crossings, lvs, slack and electrical, all since changed | `control_route` run 16, `lane_slice_route` eighth pass, `vdsp_route` third build |
 
 ## Status
 
 The RTL, the reference model and the top-level bench are complete at six
 lanes a slice (24 lanes; the specification's Sizing section gives the
 reason). Every bench run passes at every level, the mutant bars are met with
-one survivor left in control, and coverage is in CI. The design review's
-second reading gave six cases (DR-14 to DR-19 in the review table).
+one survivor left in control, and coverage is in CI. The RTL is frozen at
+commit `6daaf05`, the last change to `rtl/`, and the specification's
+Floorplan section gives the measured outlines.
 
-The routing passes changed the design in four ways. Control's global route
-overflowed at 35 um of height, because about 1,900 nets cross its middle.
-Turned R90 to fit a short partition, the instruction memories' pins had no
-access for the detailed router (every fourth pin lies beside the end of one of
-the macro's M4 supply bars), so they now stand upright at control's two ends,
-facing the rows. That makes control 460.5 x 90.7 um (about 20% utilization
-against the planned 54%), and the slice is reshaped to 152.3 x 125.8 um so
-that the top keeps its 2.5 to 1 outline. Every partition input enters a plain
-register before any clock-gate enable (commit `87a5679`), and control's ring
-registers take their reset from the hold register instead of `rst_n`, which
-missed by 28 ps across the partition (commit `6daaf05`).
+Both partitions are routed clean and signed off: control (`control_route`
+run 16) and the slice (`lane_slice_route` eighth pass) gave SIGNOFF PASS on
+databases of commit `453daa5`, recorded. Their flows repeat exactly at the
+same thread counts: on the latest machine, built from an empty build folder
+side by side, control repeated run 16's figures at every stage to its final
+layout. Routing changed the plan in a few places, each told in the run
+records: control's instruction memories stand upright, the slice is
+reshaped to keep the top's 2.5 to 1 outline, a clear stage removes supply
+via stacks under the slice's last route markers, and a last stage swaps only
+threshold flavours on the routed database.
 
-On these floorplans both partitions reached GDS in the last pass (control
-`control_route` run 12, the slice `lane_slice_route` fifth pass); its
-detailed-route, repair and sign-off figures stand in the table above and in
-`signoff/pending`. The RTL is frozen at commit `6daaf05`, the last change to
-`rtl/`: later RTL changes need a reason from a report, a review or a failing
-test, and the specification's Floorplan section gives the measured outlines.
-
-The pass before this one, on a new machine, rebuilt every stage from the
-committed scripts and repeated the earlier figures exactly at the same thread
-counts, then fixed registers and clock cells in place after the tree's
-balancing and split wide clock leaves. Sign-off's functional mode holds
-`scan_en` and `test_mode` at 0, and the AXI4 and partition port bits that six
-lanes leave constant or unread are listed with their reasons.
-
-The latest pass found where control's skew came from: the store queue's seven
-widest clock gates each drove registers spread over 260 to 340 um, and the
-tree under each one gate carried the clock across the partition on long
-upper nets, whose wire delay a tree balanced at SS cannot match at FF. Those
-gates are now split after global placement into copies at the centres of
-their registers (sign-off's equivalence check passed them), and control's
-skew on its extracted detailed route fell from 134.7 / 143.2 ps to
-54.6 / 39.4 ps at SS / FF, with -23.2 ps between registers and -7.8 ps of
-hold. The slice's seventh pass reads -19.0 ps and -7.0 ps of hold on its
-extracted detailed route (-51.2 ps on the fifth).
-
-The repair on the routed wires stopped in its route on both partitions on a
-scan pin without an access point (DRT-1231). The router's source shows the
-cause: a new session computes the pins' access points afresh, and an old wire
-may end on a pin where no access point now stands. The repair stage therefore
-writes its database before the route, and a new session routes again from it
-with the wires off around each pin where the router stopped. Control's repair
-then routed clean after one retry; the slice's needed two and ended with 17
-markers at the control port window, every one a signal wire against the M3
-pad of a supply via stack from the M2 rails to the M5 straps. A clear stage
-after the repair (`5_4_clear`) takes out each stack that such a marker
-touches, since the rail keeps its feeds through the stacks 2.16 um away on
-either side, and routes the markers' nets again: the slice's 17 markers fell
-to none in 12 iterations, and the slice's routing and LVS checks now pass.
-
-A last stage on the routed database swaps threshold flavours only, which the
-kit draws alike but for the implant, so that no wire changes and no router
-runs: along each worst setup path within 15 ps every cell with an SLVT
-flavour takes it, and each path below the hold floor at FF first loses its own
-swaps and then gives other cells the next slower flavour where setup keeps
-10 ps. The floor is 6.0 ps, since flat timing reads hold inside a block 4 to
-6 ps worse than the block alone. The ECO and final stages read the extraction
-before the constraints, so that the port budgets sit at a register chosen on
-the extracted tree, as sign-off's do.
-
-The top's functional constraints now drop the setup check from its `scan_in`
-ports. The partitions' timing views time those ports into their scan flops'
-SI setup arcs with nothing of `scan_en`, and the kit's SI setup arc has no
-condition on SE, so no case analysis removes them: all of the top's -114.4 ps
-after global route lay there. `scripts/own/scan_in_proof.tcl` proves the
-exception by structure (every endpoint behind `scan_in` is an SI pin whose SE
-is held at 0), and the flat timing runs it in the functional mode; on the
-partitions' placed databases it passes, and it fails without the case
-analysis; on the flat top placed on the final views it passes for all 44
-ports (`runs/own_checks.rst`).
-
-The last pass rebuilt control on a new machine with an empty build folder
-(`control_route` run 16): every stage up to the ECO repeated run 15's figures
-exactly, and the ECO stage with the 6.0 ps floor gave +16.2 ps between
-registers and +6.0 ps of hold. Its first whole sign-off run failed only on six
-pins over the 320 ps slew limit, all on the net of one flop that the ECO stage
-had slowed for hold; the stage now takes back a slowing swap that adds a slew
-miss, and control's second run gave SIGNOFF PASS (setup +10.57 ps, hold +2.92
-ps). Control's last surviving mutant is caught by the control unit bench,
-which sign-off now runs as an extra bench (`runs/signoff_mutants.rst`). The
-slice was rebuilt beside it (`lane_slice_route` eighth pass), repeated the
-seventh pass's figures up to the ECO stage, and gave SIGNOFF PASS (setup
-+17.05 ps, hold +6.10 ps). The top was then built again on both partitions'
-views: with the `scan_in` exception its global route meets at +28.2 ps with
-hold +4.5 ps and no overflow, and its detailed route ended clean. The repair
-on the extracted wires then put hold buffers on the 288 pass-through inputs in
-the band beside the stage-1 registers, whose route stalled at 50 markers; its
-fix (delay cells as the input buffers, or a wider band) reruns the top from
-placement (`vdsp_route`).
+The top's third build reached its final layout and GDS (+32.7 ps, hold
++6.5 ps, one pin 2.6 ps over the slew limit), but its whole sign-off run was
+cut off when the machine was replaced. Flat timing across the levels showed
+why its ports failed: the partitions' registers arrived 136 ps before the
+top's own at SS and 43 ps before at FF, because their clock paths hold about
+90 ps of wire delay, which does not scale with the corner, against 20 ps on
+the top's. The top's tree now repeats its trunk and branches every 45 um and
+delays the top's registers by a line of the same buffers and hops in the
+middle channel. On a trial with the partitions' global-route views both
+corners now meet within 22 ps after the global route (`vdsp_route`, fourth
+build). The fourth build on the final views, its whole sign-off, the flat
+timing and the targets on it are next.
 
 | Item | State |
 |---|---|
@@ -154,9 +89,9 @@ placement (`vdsp_route`).
 | Mutants and coverage | in CI; control's last survivor is caught by the control unit bench, run as an extra bench, but survives the top-level bench alone, which is what counts at a release (listed in `signoff/pending`) |
 | Lane slice | eighth pass (rebuilt, figures as the seventh up to the ECO): repair on the routed wires after two retries (17 markers), clear stage to none, ECO +18.3 ps between registers and hold +6.1 ps, final layout, GDS and views; whole sign-off SIGNOFF PASS, recorded |
 | Control | run 16 (rebuilt): routed clean, repair clean after one retry, ECO +16.2 ps and hold +6.0 ps, final layout, GDS and views; whole sign-off SIGNOFF PASS, recorded |
-| Top | second build, on the signed-off partitions' views: placed, clock trees built, global route without overflow and met (+28.2 ps, hold +4.5 ps); detailed route clean in 18.4 minutes (-18.4 ps from the core reset synchronizer, hold -15.6 ps at the pass-through inputs on the extracted wires); the repair's route over the hold buffers at the pass-through inputs stalled at 50 markers and was stopped, so no GDS or sign-off run yet (`vdsp_route`) |
-| Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); reset and scan shift pass; the proof of the `scan_in` exception passes on both partitions and on the flat top; flat timing on placed inputs fails at -55.2 ps into `scan_out[38]` (func, SS); flat timing and targets on routed levels wait for a routed top |
-| Whole sign-off, RTL freeze | RTL frozen at `6daaf05`, outlines in the specification; control and slice SIGNOFF PASS (recorded); top open |
+| Top | third build: final layout and GDS on the signed-off partitions' views (+32.7 ps, hold +6.5 ps, one slew pin); whole sign-off cut off; the tree is now balanced at every corner (within 22 ps on a trial with global-route views), and the fourth build on the final views is next (`vdsp_route`) |
+| Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); on the routed levels (third build) reset and scan shift pass and flat timing passes inside every level but fails at the top's ports (-118.7 ps setup, -91.8 ps hold at SS), from the partitions' early clock; targets wait for the top's sign-off reports |
+| Whole sign-off, RTL freeze | RTL frozen at `6daaf05`, outlines in the specification; control and slice SIGNOFF PASS (recorded); top open; `make signoff` builds the partitions side by side from an empty build folder, and its top and sign-off steps have not yet run in one pass |
 | ECO A and ECO B | not started |
 
 ## Using the repository
