@@ -967,7 +967,13 @@ that the delays of both scale alike from SS to FF. Wire delay does not scale
 with the corner. The partitions' paths carry about 90 ps of it, in their own
 trees and the branches, against about 20 ps in the strip's tree, and a line
 of light delay buffers at one spot, all cell delay, left the partitions 53 to
-98 ps earlier at SS than at FF against the top's registers. ``pt_clk`` enters on the west edge
+98 ps earlier at SS than at FF against the top's registers.
+
+The tree stage balances on placement estimates, which miss the routed wires'
+layers and coupling (the line's hops run side by side in the middle channel).
+The repair stage therefore balances once more on the detailed route's
+extraction, with BUFx2 stages beside each partition's leaf buffer (or the
+strip's tap, for a late partition), before it routes the whole top again. ``pt_clk`` enters on the west edge
 of the strip, and its trunk runs to the strip's centre, from where two
 branches of equal length and equal stages reach a tap in each stage's
 region, so that stage 1 and stage 2 arrive together. ``ring_clk`` has a tree

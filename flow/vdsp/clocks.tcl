@@ -112,39 +112,53 @@ proc net_loads {net} {
 # Delay a clock pin by stages of a delay buffer at a location until a measure, a command that
 # returns how late something arrives against its target, is no more than the tolerance early.
 # With a hop, an x and y offset, the stages stand alternately at the location and a hop from
-# it, so that each drives a wire of that length. Return the stages.
+# it, so that each drives a wire of that length. Return the stages from the clock's source on.
 proc delay_clock {pin measure tolerance cell location {hop {0.0 0.0}}} {
   set name [string map {/ _ [ _ ] _} [get_full_name $pin]]_delay
-  set stages 0
+  set stages {}
   estimate_parasitics -placement
   while {[{*}$measure] < -$tolerance} {
-    if {$stages == 40} {
+    if {[llength $stages] == 40} {
       error "delay_clock: [get_full_name $pin] still arrives early after 40 stages"
     }
-    incr stages
-    set point [lmap base $location offset $hop {expr {$base + ($stages % 2) * $offset}}]
-    clock_buffer [get_nets -of_objects $pin] [list $pin] $cell $point ${name}_$stages
+    set count [expr {[llength $stages] + 1}]
+    set point [lmap base $location offset $hop {expr {$base + ($count % 2) * $offset}}]
+    lappend stages [clock_buffer [get_nets -of_objects $pin] [list $pin] $cell $point ${name}_$count]
     estimate_parasitics -placement
   }
   return $stages
 }
 
-# Return how late a partition's registers arrive against the top's clk registers: the later of
-# the slow corner's offset and the fast corner's less the lateness allowed there.
-set fast_lateness 15e-12
-proc partition_offset {pin} {
+# Return how late a partition's registers arrive against the top's clk registers at SS and FF.
+proc partition_offsets {pin} {
   set cell [get_property [get_cells [lindex [split [get_full_name $pin] /] 0]] ref_name]
   set offsets {}
-  foreach corner {SS FF} allowed [list 0.0 $::fast_lateness] {
-    lappend offsets [expr {[pin_arrival $pin clk $corner] + [view_insertion $cell $corner] \
-      - [register_mean clk $corner] - $allowed}]
+  foreach corner {SS FF} {
+    lappend offsets [expr {[pin_arrival $pin clk $corner] + [view_insertion $cell $corner] - [register_mean clk $corner]}]
   }
+  return $offsets
+}
+
+# Return how late a partition's registers arrive against the top's, the later of the slow
+# corner's offset and the fast corner's less the lateness allowed there. Shifts, for SS and FF,
+# are added to what the present parasitics give.
+set fast_lateness 15e-12
+proc partition_offset {pin {shifts {0.0 0.0}}} {
+  set offsets [lmap offset [partition_offsets $pin] shift $shifts allowed [list 0.0 $::fast_lateness] {
+    expr {$offset + $shift - $allowed}
+  }]
   return [tcl::mathfunc::max {*}$offsets]
 }
 
-# Return how early the top's clk registers arrive against the latest partition's.
-proc partition_lead {} {
-  return [expr {-[tcl::mathfunc::max {*}[lmap pin [get_pins u_*/clk] {partition_offset $pin}]]}]
+# Return how early the top's clk registers arrive against the latest partition's. Shifts is a
+# dictionary of each partition pin's shifts.
+proc partition_lead {{shifts {}}} {
+  set offsets {}
+  foreach pin [get_pins u_*/clk] {
+    set name [get_full_name $pin]
+    lappend offsets [partition_offset $pin [expr {[dict exists $shifts $name] ? [dict get $shifts $name] : {0.0 0.0}}]]
+  }
+  return [expr {-[tcl::mathfunc::max {*}$offsets]}]
 }
 
 # Return how late the registers under a clock net arrive against all of the clock's registers,

@@ -191,11 +191,14 @@ set tap_input [get_pins -of_objects $strip_tap -filter "direction == input"]
 # that its delay scales with the corner as theirs does. With light delay buffers at one spot,
 # whose delay is all cell delay, the top's registers came 53 to 70 ps later against the
 # partitions' at SS than at FF. The line zigzags up and down the middle channel beside the
-# trunk: in the strip, the global route took its wires round the crowded centre, which made
-# them half as slow again as the branches' wires.
-set stages [delay_clock $tap_input {partition_lead} $tolerance $trunk_buffer \
+# trunk. In the strip, laid as a zigzag or as a loop round its centre, the global route took
+# its wires round the crowded centre, which made the line 70 to 130 ps slower than balanced.
+# In the channel its hops run side by side, and their coupling slows the extracted line by
+# some 80 ps at SS, which the repair stage's balance on the extraction takes up.
+set line [delay_clock $tap_input {partition_lead} $tolerance $trunk_buffer \
   [list $middle_channel [expr {$strip_top + 55.0}]] {0.0 -40.0}]
-puts "cts: strip tree delayed by a line of $stages stages for the latest partition"
+puts [format "cts: strip tree delayed by a line of %d stages, latest partition %.1f ps late" \
+  [llength $line] [expr {-[partition_lead] * 1e12}]]
 
 # Hang the clock gates on the net into the strip tap, and delay each until its registers
 # arrive with the free ones.
@@ -207,15 +210,15 @@ foreach clock_pin $strip_gates {
   set gate [get_cells -of_objects $clock_pin]
   set gated [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
   set box [[sta::sta_to_db_inst $gate] getBBox]
-  set stages [delay_clock $clock_pin [list subtree_offset $gated clk] $tolerance $delay_buffer \
-    [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]]
+  set stages [llength [delay_clock $clock_pin [list subtree_offset $gated clk] $tolerance $delay_buffer \
+    [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]]]
   puts "cts: clock gate [get_full_name $gate] on the strip trunk, $stages delay stages"
 }
 
 foreach pin $partition_pins {
   set inst [lindex [split [get_full_name $pin] /] 0]
-  set stages [delay_clock [get_pins -of_objects $leaf($inst) -filter "direction == input"] \
-    [list partition_offset $pin] $tolerance $delay_buffer [list [pin_x $pin] $north_middle]]
+  set stages [llength [delay_clock [get_pins -of_objects $leaf($inst) -filter "direction == input"] \
+    [list partition_offset $pin] $tolerance $delay_buffer [list [pin_x $pin] $north_middle]]]
   puts "cts: [get_full_name $pin] $stages delay stages"
 }
 
@@ -240,8 +243,8 @@ if {[tap_offset $west_tap $east_tap pt_clk] < -$stage1_lead} {
 }
 set tap [lindex $pt_tap_buffers $late]
 set box [[sta::sta_to_db_inst $tap] getBBox]
-set stages [delay_clock [get_pins -of_objects $tap -filter "direction == input"] $measure $tolerance $delay_buffer \
-  [list [expr {[$box xMin] / double($dbu)}] $strip_middle]]
+set stages [llength [delay_clock [get_pins -of_objects $tap -filter "direction == input"] $measure $tolerance $delay_buffer \
+  [list [expr {[$box xMin] / double($dbu)}] $strip_middle]]]
 puts [format "cts: pass-through %s tap delayed by %d stages, stage 1 %.1f ps against stage 2" \
   [lindex {west east} $late] $stages [expr {[tap_offset $west_tap $east_tap pt_clk] * 1e12}]]
 detailed_placement

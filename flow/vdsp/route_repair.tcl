@@ -30,6 +30,54 @@ foreach corner $stage_corners {
 
 set before_repair [net_pins]
 
+# Balance the partitions against the top's registers once more, on the extracted tree. The
+# tree stage balanced on placement estimates, which miss the routed wires' layers and
+# coupling. Each delay stage is judged by the estimate shifted by what the extraction read
+# against it: a late partition delays the strip's tap, an early one its own leaf, by BUFx2
+# stages beside them. The full route below routes them.
+set shifts {}
+foreach pin [get_pins u_*/clk] {
+  dict set shifts [get_full_name $pin] [partition_offsets $pin]
+}
+estimate_parasitics -placement
+foreach pin [get_pins u_*/clk] {
+  set name [get_full_name $pin]
+  set extracted [dict get $shifts $name]
+  dict set shifts $name [lmap offset $extracted estimate [partition_offsets $pin] {expr {$offset - $estimate}}]
+  puts [format "repair: %s registers %.1f ps at SS and %.1f ps at FF from the top's mean, extracted" \
+    $name {*}[lmap offset $extracted {expr {$offset * 1e12}}]]
+}
+set tolerance 10e-12
+set delay_buffer BUFx2_ASAP7_75t_L
+set strip_tap {}
+foreach cell [get_cells clk_strip*] {
+  if {![string match *_delay_* [get_full_name $cell]]} {
+    lappend strip_tap $cell
+  }
+}
+if {[llength $strip_tap] != 1} {
+  error "repair: [llength $strip_tap] strip taps found, expected 1"
+}
+set box [[sta::sta_to_db_inst $strip_tap] getBBox]
+set stages [llength [delay_clock [get_pins -of_objects $strip_tap -filter "direction == input"] \
+  [list partition_lead $shifts] $tolerance $delay_buffer \
+  [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]]]
+puts "repair: strip tap delayed by $stages stages"
+foreach pin [get_pins u_*/clk] {
+  set name [get_full_name $pin]
+  set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set box [[sta::sta_to_db_inst $leaf] getBBox]
+  set stages [llength [delay_clock [get_pins -of_objects $leaf -filter "direction == input"] \
+    [list partition_offset $pin [dict get $shifts $name]] $tolerance $delay_buffer \
+    [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]]]
+  puts [format "repair: %s %d delay stages, then %.1f ps at SS and %.1f ps at FF, estimated" $name $stages \
+    {*}[lmap offset [partition_offsets $pin] shift [dict get $shifts $name] {expr {($offset + $shift) * 1e12}}]]
+}
+estimate_parasitics -placement
+foreach corner $stage_corners {
+  read_spef -corner $corner $out/5_3_drt.spef
+}
+
 # Repair slew and capacitance, setup at SS and hold at both corners, keeping every buffer of
 # the partitions' branches, and legalize the new cells. The whole top is routed again below,
 # which moves wires: on the third build, repaired to the limits, 21 pins came out over the slew
