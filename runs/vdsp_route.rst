@@ -535,7 +535,20 @@ changes, tried in turn on the same views, brought both corners together:
 
 In the strip's centre the global route took the line's wires round 1,000 crossing nets,
 which made each hop 2 to 4 ps slower than a branch hop and the line 136 ps slower in all;
-the middle channel carries fewer than 90 nets. A partition may now come 15 ps late at FF,
+the middle channel carries fewer than 90 nets. The trial's detailed route (six threads)
+then read the partitions 86 to 105 ps early at SS and 69 to 80 ps early at FF on the
+extraction: the line's 18 hops run side by side over the same 40 um of the channel, and
+their coupling made each 5 to 9 ps slow against 2 to 6 ps on a branch hop. A loop of the
+line round the strip's centre on two rows 16 um apart, tried next so that no hop runs
+beside another, drifted 69 to 75 ps at SS on the global route alone, again round the
+crowded centre, and is not kept.
+
+The repair stage now balances once more on the detailed route's extraction: each delay
+stage is judged by the placement estimate shifted by what the extraction read against it,
+with BUFx2 stages beside a partition's leaf (or the strip's tap, for a late partition), and
+the stage's full route then routes them. Run on the trial's detailed route, it put five or
+six stages on each branch, and the extraction with the new stages' wires estimated read
+-2.4 to +6.6 ps at SS and -28.3 to -17.3 ps at FF (commit ``c073847``). A partition may now come 15 ps late at FF,
 and the balance is met at SS. On the global route the trial read -3.7 ps (a slice's scan
 output into its ``scan_out`` port, which the slices' early clock had hidden), hold
 +7.0 ps and no overflow. The placement stage also failed on these views at the scan
