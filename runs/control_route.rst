@@ -1028,3 +1028,17 @@ Setup +10.57 ps at SS and hold +2.92 ps at FF over 24,446 timed endpoints, 24.15
 check passed: electrical, DRC, LVS, routing, equivalence, gate-level simulation, coverage and
 mutants (30 of 30, and 20 of 20 in control logic) among them. Hold at sign-off again read some
 3 ps below the flow's (6.0 ps), which the 6.0 ps floor allows for.
+
+Run 16 rebuilt on another machine
+---------------------------------
+
+The machine was replaced again with the build folder empty. ``make LEVEL=control route
+THREADS=7`` (commit ``78bc0b7`` scripts, whose control stages equal ``453daa5``'s), beside the
+slice's rebuild, repeated run 16 at every stage: -67.4 ps and hold -7.8 ps on the detailed
+route, one retry of the repair, +16.2 ps between registers and hold +6.0 ps after the ECO
+stage, 34,470 cells. ``signoff run signoff/control.toml -j 8 --record`` on that final layout
+(commit ``c073847``)::
+
+   SIGNOFF PASS control: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +10.57 ps at SS and hold +2.92 ps at FF over 24,446 endpoints, as run 16's.

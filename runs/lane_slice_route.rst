@@ -650,3 +650,18 @@ commit ``453daa5``, recorded)::
 Setup +17.05 ps at SS and hold +6.10 ps at FF over 18,396 timed endpoints, 27.94 mW; routing
 and LVS pass with every other check, DRC, electrical, equivalence, gate-level simulation,
 coverage and mutants among them.
+
+Eighth pass rebuilt on another machine
+--------------------------------------
+
+The machine was replaced again with the build folder empty. ``make LEVEL=lane_slice route
+THREADS=8`` (commit ``78bc0b7`` scripts, whose slice stages equal ``453daa5``'s), beside
+control's rebuild, repeated the eighth pass at every stage: 25 markers after the detailed
+route, two retries of the repair to 17 markers, the clear stage's 53 shapes at 14 points
+and none left, +18.3 ps between registers and hold +6.1 ps after the ECO stage, 46,843
+cells. ``signoff run signoff/lane_slice.toml -j 3 --record`` on that final layout (commit
+``c073847``)::
+
+   SIGNOFF PASS lane_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +17.05 ps at SS and hold +6.10 ps at FF over 18,396 endpoints, as the eighth pass's.
