@@ -1037,7 +1037,7 @@ THREADS=7`` (commit ``78bc0b7`` scripts, whose control stages equal ``453daa5``'
 slice's rebuild, repeated run 16 at every stage: -67.4 ps and hold -7.8 ps on the detailed
 route, one retry of the repair, +16.2 ps between registers and hold +6.0 ps after the ECO
 stage, 34,470 cells. ``signoff run signoff/control.toml -j 8 --record`` on that final layout
-(commit ``c073847``)::
+(commit ``0ad32fe``)::
 
    SIGNOFF PASS control: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 

@@ -660,7 +660,7 @@ control's rebuild, repeated the eighth pass at every stage: 25 markers after the
 route, two retries of the repair to 17 markers, the clear stage's 53 shapes at 14 points
 and none left, +18.3 ps between registers and hold +6.1 ps after the ECO stage, 46,843
 cells. ``signoff run signoff/lane_slice.toml -j 3 --record`` on that final layout (commit
-``c073847``)::
+``0ad32fe``)::
 
    SIGNOFF PASS lane_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 

@@ -94,3 +94,10 @@ vdsp_route,vdsp,5_3_drt,-3.6,-3.6,-6.9,,0,1950.1,70.9,14829,2026-12-23,61dc1f2
 vdsp_route,vdsp,5_4_repair,6.8,0.0,6.3,0,0,1975.4,70.92,15004,2026-12-23,b41d70e
 vdsp_route,vdsp,5_5_eco,33.6,0.0,6.9,,0,1980.8,70.92,15035,2026-12-23,78bc0b7
 vdsp_route,vdsp,6_final,32.7,0.0,6.5,,0,1980.8,70.92,15035,2026-12-23,78bc0b7
+vdsp_route,vdsp,4_3_place,-31.1,-31.1,-66.7,,0,1880.8,70.86,14421,2026-12-23,d49634a
+vdsp_route,vdsp,5_1_cts,-42.8,-42.8,7.9,,0,1922.3,70.89,14660,2026-12-23,d49634a
+vdsp_route,vdsp,5_2_grt,-0.0,-0.0,5.2,0,0,1954.8,70.91,14842,2026-12-23,d49634a
+vdsp_route,vdsp,5_3_drt,-34.5,-34.5,-56.3,,0,1954.8,70.91,14842,2026-12-23,d49634a
+vdsp_route,vdsp,5_4_repair,-38.0,-63.5,6.5,0,0,1978.0,70.92,14994,2026-12-23,d49634a
+vdsp_route,vdsp,5_5_eco,-44.8,-137.0,3.2,,0,1984.0,70.92,15026,2026-12-23,d49634a
+vdsp_route,vdsp,6_final,-39.1,-103.9,3.2,,0,1984.0,70.92,15026,2026-12-23,d49634a

@@ -555,3 +555,82 @@ output into its ``scan_out`` port, which the slices' early clock had hidden), ho
 enable's split (RSZ-3006): the partitions' scan enable branch, which repair may not touch,
 hung on the same net. The split now puts every remaining load behind a buffer of its own
 and lifts the branch's dont_touch for the insertions (commit ``620da0a``).
+
+Fourth build on the final views
+-------------------------------
+
+Both partitions were rebuilt from an empty build folder with their recorded figures and
+signed off again (``lane_slice_route`` and ``control_route``), and the top was built on their
+views with the new tree (``make top-gds BUILD_PARTITIONS=no TOP_THREADS=14``, commit
+``c073847`` scripts).
+
+.. list-table:: Fourth build (extracted from the detailed route on)
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Between registers (ps)
+     - Hold (ps)
+     - Cells
+     - Partitions against the top's mean, SS / FF (ps)
+   * - Placement
+     - -31.1
+     - +735.2
+     - -66.7
+     - 14,421
+     -
+   * - Clock tree and repair
+     - -42.8
+     - +340.2
+     - +7.9
+     - 14,660
+     - -8.9 to +8.8 / -13.9 to -3.6
+   * - Global route and repair
+     - -0.0
+     - +360.4
+     - +5.2
+     - 14,842
+     - -10.0 to +9.2 / -20.8 to -2.8
+   * - Detailed route
+     - -34.5
+     - +384.3
+     - -56.3
+     - 14,842
+     - -116.7 to -90.3 / -89.1 to -75.7
+   * - Repair with the balance on the extraction, full route
+     - -38.0
+     - +396.0
+     - +6.5
+     - 14,994
+     - +7.3 to +24.9 / -23.6 to -0.8
+   * - ECO stage
+     - -44.8
+     - +397.0
+     - +3.2
+     - 15,026
+     - +5.1 to +22.3 / -25.9 to -3.3
+   * - Final layout
+     - -39.1
+     - +397.0
+     - +3.2
+     - 15,026
+     - +22.3 at SS, -13.3 at TT, -25.9 at FF (worst)
+
+The repair stage's balance put five or six BUFx2 stages on each branch and routed the whole
+top clean. Its estimate of the new stages' wires fell short, so the partitions came 7 to
+25 ps late at SS, where the balance allows none; every corner is still within the 58.8 ps
+of the target (against -136.0 ps at SS on the third build). The ``clk`` registers of the
+top spread over 104.1 ps at SS and 51.0 ps at FF.
+
+The balanced clock uncovered the paths that the partitions' early clock had hidden: five
+scan outputs of the partitions into the top's ``scan_out`` ports miss setup in the
+functional mode, which times them at half the core period, by up to 44.8 ps at SS after the
+ECO stage (39.1 ps on the final layout; ``scan_out[38]`` from control, ``scan_out[25]``,
+``[9]``, ``[1]`` and ``[22]`` from the slices). On ``scan_out[38]`` control's model gives
+726.3 ps from its clock pin to ``scan_out[6]``, and the top's route from control's north
+edge down a climbing channel to the south edge takes 245 ps more through four buffers that
+repair had already made SLVT, with 87 to 133 ps of slew on the hops between them. The fix
+is in the top's plan, not its repair: scan ports nearer the partitions' scan pins, or
+shorter hops on their chains. Two pins remain over the 320 ps slew limit (``_08510_/Y`` and
+``_08509_/Y``, 332 ps), and hold in the flow is +3.2 ps, under the ECO stage's 6 ps floor
+after its route.

@@ -19,7 +19,7 @@ The machine, its encoding, latencies and physical plan are in
 ## Targets and results
 
 Figures come from the runs named beside them, recorded in `runs/runs.csv`
-with the commit they were made on (up to `78bc0b7`; the latest runs are `control_route` run 16 and `lane_slice_route` eighth pass, both signed off on databases of commit `453daa5`, and `vdsp_route` third build on their views, from placement to its final layout and GDS on commits `61dc1f2` to `78bc0b7`). Placement figures are at
+with the commit they were made on (up to `d49634a`; the latest runs are `control_route` run 16 and `lane_slice_route` eighth pass, both rebuilt and signed off again at commit `0ad32fe`, and `vdsp_route` fourth build on their views, from placement to its final layout and GDS on commit `c073847` scripts). Placement figures are at
 SS with scan flops, clock gates, 5% OCV and 35 ps uncertainty, ideal clocks
 and estimated wires. Routed figures use extracted parasitics. Every figure
 that rests on the SRAMs' typical-only timing, or on a partition's view, is an
@@ -36,17 +36,17 @@ estimate.
 | Lane slice setup slack, routed | sign-off at 0 | eighth pass, final layout after the clear stage and the ECO stage: +18.3 ps between registers and hold +6.1 ps extracted (-3.5 ps from `scan_en`, which only the flow times); no route markers; sign-off: setup +17.05 ps at SS, hold +6.10 ps at FF, met | `lane_slice_route` eighth pass |
 | Control setup slack after placement | -59 ps | -26.2 ps from `scan_en` with ideal clocks, -3.1 ps between registers (upright memories, run 11) | `control_route` |
 | Control setup slack, routed | sign-off at 0 | run 16, final layout: +16.2 ps between registers and hold +6.0 ps extracted after the repair and the ECO stage, routed clean; sign-off: setup +10.57 ps at SS, hold +2.92 ps at FF, met | `control_route` run 16 |
-| Top setup slack after global route | sign-off at 0 | third build, on the signed-off partitions' views: +29.1 ps, hold +5.2 ps, no overflow (second build +28.2 ps) | `vdsp_route` third build |
-| Top setup slack, routed | sign-off at 0 | third build, final layout after the repair's full route and the ECO stage: +32.7 ps, between registers +387.3 ps, hold +6.5 ps at FF and +2.7 ps at SS extracted, no route markers, one pin 2.6 ps over the slew limit | `vdsp_route` third build |
+| Top setup slack after global route | sign-off at 0 | fourth build, on the signed-off partitions' views with the tree balanced at every corner: -0.0 ps, hold +5.2 ps, no overflow (third build +29.1 ps with the partitions 136 ps early at SS) | `vdsp_route` fourth build |
+| Top setup slack, routed | sign-off at 0 | fourth build, final layout: -39.1 ps, missed, on five partition scan outputs into the `scan_out` ports (functional mode, half the core period), which the third build's early partition clock had hidden; between registers +397.0 ps, hold +3.2 ps extracted, no route markers, two pins 12 ps over the slew limit | `vdsp_route` fourth build |
 | Lane slice utilization | 47% | 47.0% after global route | `lane_slice_route` |
 | Control utilization | 54% | 19.75% on run 16's final layout, missed: its height is set by the upright instruction memories | `control_route` run 16 |
-| SLVT share of cells | at most 35% | slice 12.9% (eighth pass), control 8.6% (run 16), top 28.0% (third build), on the final layouts | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Clock skew at SS / FF | | on the extracted final layouts: slice 57.7 / 44.0 ps (seventh and eighth passes; 151.8 ps at SS on the fifth), control 54.9 / 39.6 ps (runs 15 and 16, with the store queue's clock gates split; 134.7 / 143.2 ps on run 13); top `clk` 102.3 / 41.2 ps over its own registers (third build, final layout) | `lane_slice_route` eighth pass, `control_route` run 16, `vdsp_route` third build |
-| Partitions' registers against the top's mean clock | at most 58.8 ps (5% of the core period) | third build, final layout: -136.0 ps at SS, -78 ps at TT, -42.7 ps at FF, missed; fourth build's tree on a trial with the partitions' global-route views: -16.0 to +13.3 ps at SS and -21.7 to +2.7 ps at FF after the global route, an estimate | `vdsp_route` third and fourth builds |
-| Outline | about 2.5 to 1 | 644.8 x 266.0 um (2.42 to 1), the top's final layout on the routed partitions' outlines (specification, Floorplan) | `vdsp_route` third build |
+| SLVT share of cells | at most 35% | slice 12.9% (eighth pass), control 8.6% (run 16), top 28.2% (fourth build), on the final layouts | `lane_slice_route`, `control_route`, `vdsp_route` |
+| Clock skew at SS / FF | | on the extracted final layouts: slice 57.7 / 44.0 ps (eighth pass), control 54.9 / 39.6 ps (run 16, with the store queue's clock gates split; 134.7 / 143.2 ps on run 13); top `clk` 104.1 / 51.0 ps over its own registers (fourth build) | `lane_slice_route` eighth pass, `control_route` run 16, `vdsp_route` fourth build |
+| Partitions' registers against the top's mean clock | at most 58.8 ps (5% of the core period) | fourth build, final layout, from the flow's tree report: +5.1 to +22.3 ps at SS, -13.3 ps at TT (worst), -25.9 to -3.3 ps at FF (third build: -136.0 ps at SS); the own check across the levels has not been run on it | `vdsp_route` fourth build |
+| Outline | about 2.5 to 1 | 644.8 x 266.0 um (2.42 to 1), the top's final layout on the routed partitions' outlines (specification, Floorplan) | `vdsp_route` fourth build |
 | Channels between partitions | at most 12 um | 11.88, 11.88, 11.88; north 11.88 | top trial floorplan |
 | Static IR drop | 0.6% a partition, 2.4% top | not measured yet | |
-| Placed cells | about 139,000 | about 236,900 (4 x 46,843 + 34,470 + 15,035 top, on the final layouts), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
+| Placed cells | about 139,000 | about 236,900 (4 x 46,843 + 34,470 + 15,026 top, on the final layouts), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
 | Whole sign-off at every level | SIGNOFF PASS | control: SIGNOFF PASS, 27 checks pass (run 16); slice: SIGNOFF PASS, 27 checks pass (eighth pass); both on databases of commit `453daa5`, recorded; top: the third build's run was cut off by a machine replacement after 11 checks had passed, and a discovery run on its layout before the ECO stage failed structure, crossings, lvs, slack and electrical, all since changed | `control_route` run 16, `lane_slice_route` eighth pass, `vdsp_route` third build |
 
 ## Status
