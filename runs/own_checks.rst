@@ -457,3 +457,52 @@ registers too, which the top's tree delivers 136 ps earlier at SS, 78 ps at TT a
 input then holds against a reference 110 ps earlier than the top's own flow saw, and an
 output has 110 ps less. The fix lies in the top's clock tree: each partition's registers must
 arrive with the top's at every corner, not only within bounds at the worse one.
+
+Flat timing on the fourth build
+-------------------------------
+
+``make own-views OWN_INPUT=routed`` and ``make own-flat OWN_INPUT=routed OWN_JOBS=2`` on the
+rebuilt partitions and the top's fourth build, whose tree balances the partitions against
+the top's registers at every corner (``vdsp_route``):
+
+.. list-table:: Worst flat slack on the routed levels, fourth build (ps)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+     - Worst miss
+   * - func SS
+     - -28.3
+     - -19.8
+     - a slice's chain end into ``scan_out[25]`` (``scan_out[38]`` from control -25.5); ``axi_rdata[141]`` into control's load return register
+   * - func TT
+     - +83.5
+     - -8.1
+     - ``axi_rdata[151]`` into control's load return register
+   * - func FF
+     - +141.4
+     - -4.7
+     - ``axi_rdata`` into control's load return register
+   * - shift SS
+     - +221.8
+     - -24.9
+     - ``axi_rdata[141]``, as in func
+   * - shift TT
+     - +423.0
+     - +7.1
+     -
+   * - shift FF
+     - +534.6
+     - -8.4
+     - ``axi_rdata[200]``
+
+Every level passes inside itself, and the proof of the ``scan_in`` exception holds for all
+44 ports. The port misses fell from -118.7 ps of setup and -91.8 ps of hold at SS to the
+two kinds left. The setup misses are the partitions' scan outputs into the top's
+``scan_out`` ports, which the top's own flow reads as well (-39.1 ps on its final layout).
+The hold misses are AXI4 read data into control's load return registers, which sit up to
+25 ps behind the flat mean, with control's AXI4 pins right above it and no room on the top
+for hold buffers; in control's own sign-off the same inputs meet hold against control's
+own mean. Their fix lies inside control, in the clock of those registers or delay on
+their inputs, and is open.
