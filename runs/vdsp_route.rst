@@ -634,3 +634,10 @@ is in the top's plan, not its repair: scan ports nearer the partitions' scan pin
 shorter hops on their chains. Two pins remain over the 320 ps slew limit (``_08510_/Y`` and
 ``_08509_/Y``, 332 ps), and hold in the flow is +3.2 ps, under the ECO stage's 6 ps floor
 after its route.
+
+``signoff run signoff/vdsp.toml -j 12`` on the fourth build's final layout passed lock,
+design, size, structure, equivalence, rtl, bench, coverage, gate-level simulation,
+placement, mutants, crossings (12 of 12) and grid, and was then killed by the kernel's
+out-of-memory handler at 42 minutes, when the routing check's process held 45.6 GB while
+the own flat timing ran beside it. Its timing, electrical, power, ir, routing, DRC and LVS
+checks were not reached; the whole run is to be made again with nothing else on the machine.

@@ -47,7 +47,7 @@ estimate.
 | Channels between partitions | at most 12 um | 11.88, 11.88, 11.88; north 11.88 | top trial floorplan |
 | Static IR drop | 0.6% a partition, 2.4% top | not measured yet | |
 | Placed cells | about 139,000 | about 236,900 (4 x 46,843 + 34,470 + 15,026 top, on the final layouts), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Whole sign-off at every level | SIGNOFF PASS | control: SIGNOFF PASS, 27 checks pass (run 16); slice: SIGNOFF PASS, 27 checks pass (eighth pass); both on databases of commit `453daa5`, recorded; top: the third build's run was cut off by a machine replacement after 11 checks had passed, and a discovery run on its layout before the ECO stage failed structure, crossings, lvs, slack and electrical, all since changed | `control_route` run 16, `lane_slice_route` eighth pass, `vdsp_route` third build |
+| Whole sign-off at every level | SIGNOFF PASS | control: SIGNOFF PASS, 27 checks pass (run 16, again at commit `0ad32fe`); slice: SIGNOFF PASS, 27 checks pass (eighth pass, again at `0ad32fe`); both recorded; top: no run has ended, the fourth build's passed 13 checks before it was killed out of memory in the routing check | `control_route` run 16, `lane_slice_route` eighth pass, `vdsp_route` fourth build |
 
 ## Status
 
@@ -69,28 +69,35 @@ reshaped to keep the top's 2.5 to 1 outline, a clear stage removes supply
 via stacks under the slice's last route markers, and a last stage swaps only
 threshold flavours on the routed database.
 
-The top's third build reached its final layout and GDS (+32.7 ps, hold
-+6.5 ps, one pin 2.6 ps over the slew limit), but its whole sign-off run was
-cut off when the machine was replaced. Flat timing across the levels showed
-why its ports failed: the partitions' registers arrived 136 ps before the
-top's own at SS and 43 ps before at FF, because their clock paths hold about
-90 ps of wire delay, which does not scale with the corner, against 20 ps on
-the top's. The top's tree now repeats its trunk and branches every 45 um and
-delays the top's registers by a line of the same buffers and hops in the
-middle channel. On a trial with the partitions' global-route views both
-corners now meet within 22 ps after the global route (`vdsp_route`, fourth
-build). The fourth build on the final views, its whole sign-off, the flat
-timing and the targets on it are next.
+The top's clock tree now brings the partitions' registers to the top's own at
+every corner. On the third build they arrived 136 ps before the top's at SS and
+43 ps before at FF, because their clock paths hold about 90 ps of wire delay,
+which does not scale with the corner, against 20 ps on the top's. The tree now
+repeats its trunk and branches every 45 um, delays the top's registers by a
+line of the same buffers and hops, and balances once more on the detailed
+route's extraction before the repair stage routes the whole top again. On the
+fourth build's final layout the partitions sit within +22.3 ps at SS and
+-25.9 ps at FF of the top's mean (limit 58.8 ps), and flat timing's port misses
+fell from -118.7 ps of setup and -91.8 ps of hold to -28.3 ps and -19.8 ps.
+
+What that balance uncovered is open. Five partition scan outputs miss setup into
+the top's `scan_out` ports (-39.1 ps on the final layout), since the route from a
+partition's scan pin to its port on the south edge takes up to 245 ps, and AXI4
+read data into control's load return registers misses hold in flat timing
+(-19.8 ps at SS). The whole sign-off run on the fourth build passed its first 13
+checks, crossings and the grid among them, and was then killed by the kernel
+when its routing check's process reached 45.6 GB beside the own flat timing
+runs; it is to be run again alone.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written; DR-14 to DR-19 found after the first review |
 | RTL and bench | complete; partition inputs registered before every enable; ring registers reset from the hold register; frozen at `6daaf05` |
 | Mutants and coverage | in CI; control's last survivor is caught by the control unit bench, run as an extra bench, but survives the top-level bench alone, which is what counts at a release (listed in `signoff/pending`) |
-| Lane slice | eighth pass (rebuilt, figures as the seventh up to the ECO): repair on the routed wires after two retries (17 markers), clear stage to none, ECO +18.3 ps between registers and hold +6.1 ps, final layout, GDS and views; whole sign-off SIGNOFF PASS, recorded |
-| Control | run 16 (rebuilt): routed clean, repair clean after one retry, ECO +16.2 ps and hold +6.0 ps, final layout, GDS and views; whole sign-off SIGNOFF PASS, recorded |
-| Top | third build: final layout and GDS on the signed-off partitions' views (+32.7 ps, hold +6.5 ps, one slew pin); whole sign-off cut off; the tree is now balanced at every corner (within 22 ps on a trial with global-route views), and the fourth build on the final views is next (`vdsp_route`) |
-| Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); on the routed levels (third build) reset and scan shift pass and flat timing passes inside every level but fails at the top's ports (-118.7 ps setup, -91.8 ps hold at SS), from the partitions' early clock; targets wait for the top's sign-off reports |
+| Lane slice | eighth pass, rebuilt twice from an empty build folder with identical figures: ECO +18.3 ps between registers and hold +6.1 ps, final layout, GDS and views; whole sign-off SIGNOFF PASS, recorded (again at commit `0ad32fe`) |
+| Control | run 16, rebuilt twice from an empty build folder with identical figures: routed clean, ECO +16.2 ps and hold +6.0 ps, final layout, GDS and views; whole sign-off SIGNOFF PASS, recorded (again at commit `0ad32fe`) |
+| Top | fourth build: final layout and GDS on the signed-off partitions' views, the tree balanced at every corner (+22.3 / -25.9 ps at SS / FF), -39.1 ps on five partition scan outputs into the `scan_out` ports, hold +3.2 ps, two slew pins; its whole sign-off run passed 13 checks and was killed out of memory in the routing check (`vdsp_route`) |
+| Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); on the fourth build's routed levels flat timing passes inside every level and misses at the ports (-28.3 ps setup into `scan_out`, -19.8 ps hold from `axi_rdata` into control at SS); reset and scan shift passed on the third build; targets not yet run, as they need the top's sign-off reports |
 | Whole sign-off, RTL freeze | RTL frozen at `6daaf05`, outlines in the specification; control and slice SIGNOFF PASS (recorded); top open; `make signoff` builds the partitions side by side from an empty build folder, and its top and sign-off steps have not yet run in one pass |
 | ECO A and ECO B | not started |
 
