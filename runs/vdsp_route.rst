@@ -641,3 +641,14 @@ placement, mutants, crossings (12 of 12) and grid, and was then killed by the ke
 out-of-memory handler at 42 minutes, when the routing check's process held 45.6 GB while
 the own flat timing ran beside it. Its timing, electrical, power, ir, routing, DRC and LVS
 checks were not reached; the whole run is to be made again with nothing else on the machine.
+
+A run of the timing group alone (``--only timing``, 12 minutes) on the same layout::
+
+   SIGNOFF FAIL vdsp (not signed off): 6 passed; failed: slack, electrical
+
+   fail output_setup/func/SS: -0.042105 ns (at least 0), u_slice3/scan_out[1] to scan_out[25]; 6 of 628 endpoints miss, by 0.1206 ns in all
+   fail slew/func/SS: 2 pins over; worst _08510_/Y 0.3319 ns (at most 0.32), _08509_/Y 0.3313 ns (at most 0.32)
+
+Clocks, constrained, exceptions, sdc, parasitics and corners pass, hold is met at +3.2 ps,
+and every failing item is one that the flow reads too: the scan outputs into ``scan_out``
+and the two slew pins, both listed in ``signoff/pending``.

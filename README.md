@@ -87,7 +87,9 @@ read data into control's load return registers misses hold in flat timing
 (-19.8 ps at SS). The whole sign-off run on the fourth build passed its first 13
 checks, crossings and the grid among them, and was then killed by the kernel
 when its routing check's process reached 45.6 GB beside the own flat timing
-runs; it is to be run again alone.
+runs; it is to be run again alone. A run of its timing group alone failed only on
+those scan outputs (-42.1 ps at SS, six endpoints) and the two slew pins, with
+hold met at +3.2 ps.
 
 | Item | State |
 |---|---|
