@@ -19,7 +19,7 @@ The machine, its encoding, latencies and physical plan are in
 ## Targets and results
 
 Figures come from the runs named beside them, recorded in `runs/runs.csv`
-with the commit they were made on (up to `d49634a`; the latest runs are `control_route` run 16 and `lane_slice_route` eighth pass, both rebuilt and signed off again at commit `0ad32fe`, and `vdsp_route` fourth build on their views, from placement to its final layout and GDS on commit `c073847` scripts). Placement figures are at
+with the commit they were made on (up to `ee7afd7`; the latest runs are `control_route` run 16 and `lane_slice_route` eighth pass, both rebuilt and signed off again at commit `0ad32fe`, and `vdsp_route` fourth build on their views, from placement to its final layout and GDS on commit `c073847` scripts). Placement figures are at
 SS with scan flops, clock gates, 5% OCV and 35 ps uncertainty, ideal clocks
 and estimated wires. Routed figures use extracted parasitics. Every figure
 that rests on the SRAMs' typical-only timing, or on a partition's view, is an
