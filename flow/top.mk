@@ -124,7 +124,7 @@ $(TOP_BUILD)/6_gds.key: FORCE $(TOP_BUILD)/6_final.key
 $(TOP_BUILD)/2_1_link.odb: $(TOP_BUILD)/2_1_link.key $(TOP_BUILD)/1_synth.v
 	@$(RUN) $(TOP_LOGS)/2_1_link.log -- $(TOP_OPENROAD) flow/common/link.tcl
 $(TOP_BUILD)/2_2_scan.odb: $(TOP_BUILD)/2_2_scan.key $(TOP_BUILD)/2_1_link.odb
-	@$(RUN) $(TOP_LOGS)/2_2_scan.log -- $(TOP_PYTHON) scripts/top_scan.py --swap scan_en --order name \
+	@$(RUN) $(TOP_LOGS)/2_2_scan.log -- $(TOP_PYTHON) scripts/top_scan.py --swap scan_en --pipeline clk --order name \
 	  $(TOP_CHAINS) $(TOP_BUILD)/2_1_link.odb $@
 
 # floorplan, power grid and placement

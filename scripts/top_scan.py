@@ -14,6 +14,8 @@ TIE_CELL = re.compile(r"TIE(HI|LO)x\d_ASAP7_75t_(L|SL|R)$")
 SYNC_FIRST = re.compile(r"(^|\.)u_\w+_sync\.stage1\b")
 LOCKUP_MASTER = "DLLx1_ASAP7_75t_L"
 LOCKUP_PREFIX = "scan_lockup_"
+PIPE_MASTER = "SDFHx1_ASAP7_75t_L"
+PIPE_PREFIX = "scan_out_pipe_"
 CHAIN_LIMIT = 1000
 BAND_UM = 10.0
 
@@ -141,6 +143,44 @@ def swap(db, block, enable_port):
     print(f"top_scan: {swapped} flops swapped, {gates} clock gates on {enable_port}")
 
 
+def pipeline_outputs(db, block, enable_port, clock_port_name):
+    # A partition's chain end reaches its scan_out port through a pipeline flop on the top's
+    # clock. In functional mode the port's budget is half the core period, and the partitions'
+    # own clock-to-pin time with the route down a channel to the south edge took more than that
+    # (-42 ps at SS on the fourth build). The flop leaves the partition a whole cycle and the
+    # port a short path from a register beside it. Shift takes one more bit on each such chain.
+    master = db.findMaster(PIPE_MASTER)
+    if master is None:
+        sys.exit(f"top_scan: no master {PIPE_MASTER}")
+    enable = block.findBTerm(enable_port).getNet()
+    clock_bterm = block.findBTerm(clock_port_name)
+    if enable is None or clock_bterm is None or clock_bterm.getNet() is None:
+        sys.exit(f"top_scan: no nets on {enable_port} and {clock_port_name}")
+    added = 0
+    for bterm in block.getBTerms():
+        match = re.fullmatch(r"scan_out\[(\d+)\]", bterm.getName())
+        net = bterm.getNet()
+        if not match or net is None:
+            continue
+        source = driver(net)
+        if source is None or not source.getInst().getMaster().isBlock():
+            continue
+        name = f"{PIPE_PREFIX}{match.group(1)}"
+        if block.findInst(name) is not None:
+            sys.exit(f"top_scan: {name} exists already")
+        flop = odb.dbInst.create(block, master, name)
+        bterm.disconnect()
+        flop.findITerm("D").connect(net)
+        flop.findITerm("SI").connect(net)
+        flop.findITerm("SE").connect(enable)
+        flop.findITerm("CLK").connect(clock_bterm.getNet())
+        output = odb.dbNet.create(block, f"{name}_q")
+        flop.findITerm("QN").connect(output)
+        bterm.connect(output)
+        added += 1
+    print(f"top_scan: {added} partition chain ends behind pipeline flops on {clock_port_name}")
+
+
 def centre(inst):
     box = inst.getBBox()
     return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
@@ -230,7 +270,8 @@ def add_lockup(block, master, name, launch, data):
 
 def stitch(db, block, chains, order):
     dbu = block.getDbUnitsPerMicron()
-    flops = [i for i in block.getInsts() if SCAN_FLOP.match(i.getMaster().getName())]
+    flops = [i for i in block.getInsts() if SCAN_FLOP.match(i.getMaster().getName())
+             and not i.getName().startswith(PIPE_PREFIX)]
     lockup_master = db.findMaster(LOCKUP_MASTER)
     if lockup_master is None:
         sys.exit(f"top_scan: no master {LOCKUP_MASTER}")
@@ -325,6 +366,8 @@ def main():
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--swap", metavar="ENABLE_PORT", help="swap the flops in first, enabled by this port")
+    parser.add_argument("--pipeline", metavar="CLOCK_PORT",
+                        help="put a flop on this clock between each partition's scan output and its port")
     parser.add_argument("--order", choices=("name", "placement"), required=True)
     parser.add_argument("--chain", action="append", required=True, metavar="CLOCK=INDEX,...",
                         help="the scan port pairs that a clock domain's flops fill")
@@ -340,6 +383,8 @@ def main():
     block = db.getChip().getBlock()
     if args.swap:
         swap(db, block, args.swap)
+    if args.pipeline:
+        pipeline_outputs(db, block, args.swap or "scan_en", args.pipeline)
     stitch(db, block, chains, args.order)
     odb.write_db(db, args.target)
 

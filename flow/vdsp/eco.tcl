@@ -229,12 +229,132 @@ if {[llength $misses]} {
   puts "eco: $late_swaps more drivers swapped to SLVT after the route"
   save_stage 5_5_eco
 }
+
+# Return the next stronger master of a cell's family and flavour (INVx2 to INVx3), or "".
+proc stronger_master {master_name} {
+  if {![regexp {^(.+)x(\d+)(p\d+)?(f?)_ASAP7_75t_(SL|L|R)$} $master_name -> family whole part fast flavour]} {
+    return ""
+  }
+  set drive [expr {$whole + ($part eq "" ? 0.0 : double("0.[string range $part 1 end]"))}]
+  set best ""
+  set best_drive inf
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {![regexp {^(.+)x(\d+)(p\d+)?(f?)_ASAP7_75t_(SL|L|R)$} $name -> other_family other_whole other_part other_fast other_flavour]} {
+        continue
+      }
+      if {$other_family ne $family || $other_flavour ne $flavour} {
+        continue
+      }
+      set other [expr {$other_whole + ($other_part eq "" ? 0.0 : double("0.[string range $other_part 1 end]"))}]
+      if {$other > $drive && $other < $best_drive} {
+        set best $master
+        set best_drive $other
+      }
+    }
+  }
+  return $best
+}
+
+# Return the x at which an instance can take a wider master in its own row without touching
+# another cell, growing east or else west, or "" where neither side has room.
+proc room_for {inst master} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set grow [expr {[$master getWidth] - [[$inst getMaster] getWidth]}]
+  set core [$block getCoreArea]
+  foreach x [list [$box xMin] [expr {[$box xMin] - $grow}]] {
+    set x_min $x
+    set x_max [expr {$x + [$master getWidth]}]
+    if {$x_min < [$core xMin] || $x_max > [$core xMax]} {
+      continue
+    }
+    set free 1
+    foreach other [$block getInsts] {
+      if {$other eq $inst} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$other_box xMin] < $x_max && [$other_box xMax] > $x_min
+          && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      return $x
+    }
+  }
+  return ""
+}
+
+# A driver that already has its SLVT flavour and still misses the slew limit after the route
+# (two strip inverters on the fourth build, 332 ps) takes its family's next size in place where
+# its row has room, and only its nets and those of its neighbours are routed again.
+set late_resized 0
+set misses [electrical_misses]
+if {[llength $misses]} {
+  set before [net_pins]
+  foreach {layer adjustment} [list [join $signal_layers -] 0.25] {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  set resized {}
+  foreach inst [miss_drivers $misses] {
+    set master [stronger_master [[$inst getMaster] getName]]
+    if {$master eq ""} {
+      puts "eco: no stronger master for [$inst getName] ([[$inst getMaster] getName])"
+      continue
+    }
+    set x [room_for $inst $master]
+    if {$x eq ""} {
+      puts "eco: no room beside [$inst getName] for [$master getName]"
+      continue
+    }
+    set y [lindex [$inst getLocation] 1]
+    $inst swapMaster $master
+    $inst setLocation $x $y
+    lappend resized $inst
+  }
+  set late_resized [llength $resized]
+  if {$late_resized} {
+    set unrouted [unroute_touched $before]
+    foreach inst $resized {
+      incr unrouted [unroute_around $inst]
+    }
+    puts "eco: $late_resized drivers resized in place, $unrouted nets to route again"
+    set overflow [route_overflow -end_incremental -congestion_report_file $out/reports/5_5_eco_congestion.rpt]
+    if {$overflow > 0} {
+      error "eco: $overflow overflow after the resizing, see $out/reports/5_5_eco_congestion.rpt"
+    }
+    check_placement -verbose
+    global_connect
+    check_supplies {VDD VSS}
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 64
+    set markers [route_markers $drc_report]
+    puts "eco: $markers violations left after the resizing"
+    save_stage 5_5_eco
+
+    # The extraction corner exists already where the full route above was extracted.
+    if {$touched > 0} {
+      extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+      write_spef $out/5_5_eco.spef
+      foreach corner $stage_corners {
+        read_spef -corner $corner $out/5_5_eco.spef
+      }
+    } else {
+      extract_routed $out/5_5_eco.spef
+    }
+  }
+}
 set misses_after [llength [electrical_misses]]
 set figures [dict merge [timing_figures 5_5_eco] [block_figures] [tree_figures $out/reports/5_5_eco_clocks.rpt]]
 dict set figures swapped $swapped
 dict set figures slowed $slowed
 dict set figures hold_SS_ps [format %.1f [sta::worst_slack -min -corner SS]]
 dict set figures nets_rerouted $touched
+dict set figures late_resized $late_resized
 dict set figures electrical_before $misses_before
 dict set figures electrical_after $misses_after
 dict set figures drc_markers $markers

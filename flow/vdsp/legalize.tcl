@@ -30,6 +30,21 @@ foreach pin {rst_n por_n scan_en test_mode} {
   partition_branch $pin
 }
 
+# Stand each scan output's pipeline flop over its port, so that the chain from the partition
+# ends there and the port's path is a short one.
+set pipes 0
+foreach inst [$block getInsts] {
+  if {![regexp {^scan_out_pipe_(\d+)$} [$inst getName] -> chain]} {
+    continue
+  }
+  set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  $inst setLocation $x [expr {round(($top_strip_y + 0.54) * [$block getDbUnitsPerMicron])}]
+  $inst setPlacementStatus PLACED
+  incr pipes
+}
+puts "legalize: $pipes scan output pipeline flops over their ports"
+
 # Bring each partition's scan pins to their ports on the south edge up the channels too.
 scan_branches
 
