@@ -193,7 +193,15 @@ foreach inst [concat $slices [list $control]] {
     if {$net eq "NULL" || ![regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]]} {
       continue
     }
-    foreach bterm [$net getBTerms] {
+    set bterms [$net getBTerms]
+
+    # a scan output reaches its port through its pipeline flop
+    foreach load [$net getITerms] {
+      if {[string match scan_out_pipe_* [[$load getInst] getName]] && [[$load getMTerm] getName] eq "SI"} {
+        set bterms [[[[$load getInst] findITerm QN] getNet] getBTerms]
+      }
+    }
+    foreach bterm $bterms {
       place_pin_at [$bterm getName] S [pin_x $inst [[$iterm getMTerm] getName]]
       incr partition_scan
     }
