@@ -41,7 +41,8 @@ Top level ``vdsp``
      - 44
      - Scan chains: 0-7 slice 0, 8-15 slice 1, 16-23 slice 2, 24-31 slice 3,
        32-39 control, 40-41 top on ``clk``, 42 top on ``ring_clk``, 43 top on
-       ``pt_clk``
+       ``pt_clk``. Chains 0-39 end in one more scan flop of the top, on
+       ``clk``, after the partition's last.
 
 AXI4 master
 ~~~~~~~~~~~

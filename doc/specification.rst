@@ -885,6 +885,14 @@ from its ``scan_in`` ports: the partitions' timing views have no arc from
 ``scan_en`` that would remove those paths at the top, and the flat timing of
 the own checks shows that none is left once ``scan_en`` is 0.
 
+Each partition's chain reaches its ``scan_out`` port through a pipeline flop
+on the top's ``clk``, placed beside the port. In functional mode a
+``scan_out`` port keeps the default budget of half the core period, and a
+partition's clock-to-pin time on its chain end (up to 726 ps from control's
+clock pin at SS) with the route down a channel to the south edge took more
+than that. The flop gives the route a whole cycle. A chain through a partition
+is therefore one bit longer than the partition's own.
+
 .. list-table:: Layers
    :header-rows: 1
 

@@ -15,6 +15,33 @@ set block [ord::get_db_block]
 source flow/vdsp/buffers.tcl
 source $out/plan.tcl
 
+# Put an HB3 delay cell (43 ps at SS, 24 ps at FF) after the port buffer of each AXI4 input,
+# in the port rows above control. Control's timing view gives its input hold checks a fixed
+# clock latency, on which the 5% on-chip variation does not act, and flat timing of the fourth
+# build read hold from axi_rdata into control's load return registers at -19.8 ps at SS and
+# -24.9 ps in shift, where the top alone met it. Control's input budget allows 100 ps of top
+# wiring, which leaves room for the cell.
+unset_dont_use [get_lib_cells HB3xp67_ASAP7_75t_L]
+set axi_delays {}
+foreach port [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rlast axi_rdata* axi_rresp*}] {
+  set name [get_full_name $port]
+  set iterms [[[$block findBTerm $name] getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    error "legalize: $name drives [llength $iterms] pins, expected its port buffer"
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  set location [list [expr {double([lindex [$buffer getLocation] 0]) / [$block getDbUnitsPerMicron]}] \
+    [expr {double([lindex [$buffer getLocation] 1]) / [$block getDbUnitsPerMicron]}]]
+  set net [get_nets -of_objects [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == output"]]
+  set tag [string map {[ _ ] {}} $name]
+  lappend axi_delays [insert_buffer -net $net -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+    -buffer_cell HB3xp67_ASAP7_75t_L -location $location -buffer_name ${tag}_hold -net_name ${tag}_hold]
+}
+set_dont_use [get_lib_cells HB3xp67_ASAP7_75t_L]
+global_connect
+set_dont_touch $axi_delays
+puts "legalize: [llength $axi_delays] AXI4 inputs with a delay cell after their port buffer"
+
 # Lay out the pass-through inputs' cones in the lane west of stage 1, each with two HB4 delay
 # cells, about 70 ps at FF. The platform bars the HB cells (*xp*), so they are freed for this
 # alone.
