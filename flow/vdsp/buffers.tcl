@@ -85,8 +85,24 @@ proc partition_branch {pin} {
     lappend buffers $repeater
     lappend feet {*}[get_pins -of_objects $repeater -filter "direction == input"]
   }
-  lappend buffers [insert_buffer -net $net -load_pins $feet -buffer_cell BUFx12f_ASAP7_75t_L \
+  set root [insert_buffer -net $net -load_pins $feet -buffer_cell BUFx12f_ASAP7_75t_L \
     -location [list $root_x $root_y] -buffer_name partition_$pin -net_name partition_$pin]
+  lappend buffers $root
+
+  # Put the top's own loads of the net behind a buffer of their own, so that repair never has
+  # to buffer a net with the root on it, which it may not touch (RSZ-3006 on the core reset on
+  # the fifth build). The scan enable's top loads get their branches in legalize.tcl.
+  set root_input [get_full_name [get_pins -of_objects $root -filter "direction == input"]]
+  set others {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_full_name $load] ne $root_input} {
+      lappend others $load
+    }
+  }
+  if {$pin ne "scan_en" && [llength $others]} {
+    insert_buffer -net $net -load_pins $others -buffer_cell BUFx12f_ASAP7_75t_L \
+      -location [list $root_x $root_y] -buffer_name top_$pin -net_name top_$pin
+  }
 
   # Connect the supplies first: global_connect passes over cells that are dont_touch. The
   # chains' nets are kept too, since repair cannot buffer a net whose loads it may not touch
