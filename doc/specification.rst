@@ -877,7 +877,11 @@ outside. That budget holds only for a pin that reaches a register directly.
 A valid bit that comes with data therefore enters a plain register before it
 drives any enable, because a clock gate checks its enable well before the
 clock edge at its registers. The AXI4 ports of control see the top's 530 ps
-plus 100 ps of top wiring. ``scan_en`` and ``test_mode`` come straight from
+plus 100 ps of top wiring. Of that wiring, each AXI4 input spends about 43 ps
+at SS in one HB3 delay cell after its port buffer. Control's timing view gives
+its input hold checks a fixed clock latency, on which the 5% on-chip variation
+does not act, and flat timing read hold into control's load return registers
+about 20 ps worse than the top did with the view. ``scan_en`` and ``test_mode`` come straight from
 the top's pins; the flow gives them a 300 ps budget at the core clock, and
 sign-off times them in shift mode only, since its functional mode holds them
 at 0. For the same reason the top's functional constraints drop the setup check

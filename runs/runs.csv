@@ -101,3 +101,10 @@ vdsp_route,vdsp,5_3_drt,-34.5,-34.5,-56.3,,0,1954.8,70.91,14842,2026-12-23,d4963
 vdsp_route,vdsp,5_4_repair,-38.0,-63.5,6.5,0,0,1978.0,70.92,14994,2026-12-23,d49634a
 vdsp_route,vdsp,5_5_eco,-44.8,-137.0,3.2,,0,1984.0,70.92,15026,2026-12-23,d49634a
 vdsp_route,vdsp,6_final,-39.1,-103.9,3.2,,0,1984.0,70.92,15026,2026-12-23,d49634a
+vdsp_route,vdsp,4_3_place,174.1,0.0,-66.7,,0,1918.7,70.88,14727,2026-12-23,fbfc5f5
+vdsp_route,vdsp,5_1_cts,69.1,0.0,5.0,,0,1963.9,70.91,14995,2026-12-23,fbfc5f5
+vdsp_route,vdsp,5_2_grt,32.7,0.0,5.0,0,0,2006.1,70.94,15239,2026-12-23,fbfc5f5
+vdsp_route,vdsp,5_3_drt,-27.2,-78.1,-65.0,,0,2006.1,70.94,15239,2026-12-23,fbfc5f5
+vdsp_route,vdsp,5_4_repair,41.5,0.0,5.4,0,0,2029.3,70.95,15400,2026-12-23,fbfc5f5
+vdsp_route,vdsp,5_5_eco,41.5,0.0,5.8,,0,2029.3,70.95,15400,2026-12-23,fbfc5f5
+vdsp_route,vdsp,6_final,41.5,0.0,7.4,,0,2029.3,70.95,15400,2026-12-23,fbfc5f5

@@ -652,3 +652,86 @@ A run of the timing group alone (``--only timing``, 12 minutes) on the same layo
 Clocks, constrained, exceptions, sdc, parasitics and corners pass, hold is met at +3.2 ps,
 and every failing item is one that the flow reads too: the scan outputs into ``scan_out``
 and the two slew pins, both listed in ``signoff/pending``.
+
+Fifth build: scan output pipeline flops and AXI4 input delay cells
+-------------------------------------------------------------------
+
+The fourth build's scan output misses came from the partitions' own clock-to-pin times (up to
+726.3 ps from control's clock pin) plus some 245 ps down a channel to the south edge, against
+the half period that the functional mode gives a ``scan_out`` port. No placement of the ports
+on the south edge shortens that route enough, so each partition chain now ends in a scan flop
+of the top on ``clk`` beside its port (``scripts/top_scan.py --pipeline clk``, placed in
+``legalize.tcl``), which gives the route a whole cycle. Own flat timing had read hold from
+``axi_rdata`` into control's load return registers at -19.8 ps at SS, where the top alone met
+it: control's view carries its clock latency as a fixed check value, on which the 5% OCV does
+not act. Each AXI4 input now passes an HB3 delay cell after its port buffer. The ECO stage
+also resizes in place a driver that still misses the slew limit after its route with its SLVT
+flavour.
+
+The first try stopped in the placement stage's repair with RSZ-3006 on the core reset net,
+which the new placement made repair buffer while the partition branch's dont_touch root stood
+on it. The root now stands alone on the net with one buffer for the top's own loads, as the
+scan enable's already did (commit ``fbfc5f5``, ``make top-gds BUILD_PARTITIONS=no
+TOP_THREADS=14``, 64 minutes from the placement stage to GDS).
+
+.. list-table:: Fifth build (extracted from the detailed route on)
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Between registers (ps)
+     - Hold (ps)
+     - Cells
+     - Partitions against the top's mean, SS / FF (ps)
+   * - Placement
+     - +174.1
+     - +735.1
+     - -66.7
+     - 14,727
+     -
+   * - Clock tree and repair
+     - +69.1
+     - +338.9
+     - +5.0
+     - 14,995
+     - +10.3 / -16.6
+   * - Global route and repair
+     - +32.7
+     - +358.5
+     - +5.0
+     - 15,239
+     - -21.7 / -37.4
+   * - Detailed route
+     - -27.2
+     - +379.5
+     - -65.0
+     - 15,239
+     - -119.2 / -98.3
+   * - Repair with the balance on the extraction, full route
+     - +41.5
+     - +378.5
+     - +5.4
+     - 15,400
+     - +28.5 / -31.8
+   * - ECO stage
+     - +41.5
+     - +378.5
+     - +5.8
+     - 15,400
+     - +28.5 / -31.8
+   * - Final layout
+     - +41.5
+     - +378.5
+     - +7.4
+     - 15,400
+     - +28.5 at SS, -15.0 at TT, -31.8 at FF (worst)
+
+The detailed route's -27.2 ps were the AXI4 handshake inputs into control (``axi_wready``,
+``axi_arready``, ``axi_awready``) while the partitions' clock stood 86 to 119 ps early; the
+repair stage's balance of five to seven delay stages a branch brought every partition within
+the limit again and left +41.5 ps at SS, from slice 0 into the rotate network's
+``rot_in_data[358]``. The pipeline flops sit within 12 ps of the top's mean clock arrival
+after the tree. The ECO stage's six SLVT swaps cleared all seven pins that its start found
+over a limit, so no route was needed and none is left over. The ``clk`` registers of the top
+spread over 107.5 ps at SS and 87.5 ps at FF; the partitions are within 58.8 ps of the top's
+mean at every corner.

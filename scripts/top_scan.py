@@ -170,6 +170,9 @@ def pipeline_outputs(db, block, enable_port, clock_port_name):
             sys.exit(f"top_scan: {name} exists already")
         flop = odb.dbInst.create(block, master, name)
         bterm.disconnect()
+
+        # The chain end's net kept the port's name, which a netlist would then read as the port.
+        net.rename(f"{name}_d")
         flop.findITerm("D").connect(net)
         flop.findITerm("SI").connect(net)
         flop.findITerm("SE").connect(enable)

@@ -31,6 +31,14 @@ check_supplies {VDD VSS}
 # Write the database, its DEF for the GDS stream, and the netlist, which leaves out the cells
 # that no Liberty describes (fill and taps).
 rename_clashing_nets
+
+# A net that bears a port's name must be that port's net, or the netlist joins the two.
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    error "final: net [$net getName] is not the net of the port of its name"
+  }
+}
 save_stage 6_final
 write_def $out/6_final.def
 write_verilog -remove_cells [physical_only_masters] $out/6_final.v
