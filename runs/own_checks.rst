@@ -506,3 +506,64 @@ The hold misses are AXI4 read data into control's load return registers, which s
 for hold buffers; in control's own sign-off the same inputs meet hold against control's
 own mean. Their fix lies inside control, in the clock of those registers or delay on
 their inputs, and is open.
+
+Scan shift and flat timing on the fifth build
+---------------------------------------------
+
+``scripts/scan_shift.py vdsp`` on the fifth build's first layout failed: every partition
+chain reached both its ``scan_out`` port and its new pipeline flop::
+
+   scan_shift: FAIL: vdsp chain from scan_in[0]: after 538 flops it reaches scan_out[0], ('SDFHx1_ASAP7_75t_L', 'scan_out_pipe_0')
+   scan_shift: FAIL: 40 of 44 chains of vdsp fail the shift, and the trace found 41 faults (listed above)
+
+The partition side's net had kept the port's name, and the netlist wrote it as the port bit
+(sign-off's structure check found the same 40 nets, ``vdsp_route``). With the net renamed,
+the second build passes::
+
+   scan_shift: vdsp: 44 chains, 1223 scan flops, 2 lockup latches, 14 flops outside scan
+   scan_shift: vdsp: 44 of 44 chains shift 732 bits through at their traced length, 254 s
+
+``make own-views OWN_INPUT=routed`` and ``make own-flat OWN_INPUT=routed OWN_JOBS=2`` on the
+second fifth build with the rebuilt partitions:
+
+.. list-table:: Worst flat slack on the routed levels, fifth build (ps)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+     - Fourth build, setup / hold
+   * - func SS
+     - +16.2 (inside control)
+     - +6.6
+     - -28.3 / -19.8
+   * - func TT
+     - +141.7
+     - +11.0
+     - +83.5 / -8.1
+   * - func FF
+     - +227.6
+     - -3.2
+     - +141.4 / -4.7
+   * - shift SS
+     - +244.6
+     - +8.1
+     - +221.8 / -24.9
+   * - shift TT
+     - +439.5
+     - +11.0
+     - +423.0 / +7.1
+   * - shift FF
+     - +547.4
+     - +6.0
+     - +534.6 / -8.4
+
+The pipeline flops removed the setup misses into ``scan_out`` (across the levels +35.0 ps at
+SS), and the AXI4 input delay cells the hold misses into control: hold across the levels is
+now +6.6 ps at SS and +40.6 ps in shift at SS, against -19.8 ps and -24.9 ps. One hold miss
+is left, -3.2 ps at FF in the functional mode, from slice 2's rotate output register
+``rot_out_data[79]`` into the top's ``rot_in_data[319]``: the partitions' registers stand
+31.8 ps before the top's mean at FF, within the clock target, and the top's flow, which reads
+the slice through its view, met this path at +7.4 ps. The fix is a larger hold margin at the
+top on the paths out of the partitions, or a closer balance at FF. The targets (``make
+own-targets``) have not been run, since they need the top's whole sign-off reports.

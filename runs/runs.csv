@@ -108,3 +108,7 @@ vdsp_route,vdsp,5_3_drt,-27.2,-78.1,-65.0,,0,2006.1,70.94,15239,2026-12-23,fbfc5
 vdsp_route,vdsp,5_4_repair,41.5,0.0,5.4,0,0,2029.3,70.95,15400,2026-12-23,fbfc5f5
 vdsp_route,vdsp,5_5_eco,41.5,0.0,5.8,,0,2029.3,70.95,15400,2026-12-23,fbfc5f5
 vdsp_route,vdsp,6_final,41.5,0.0,7.4,,0,2029.3,70.95,15400,2026-12-23,fbfc5f5
+vdsp_route,vdsp,4_3_place,174.1,0.0,-66.7,,0,1918.7,70.88,14727,2026-12-23,d4d7a45
+vdsp_route,vdsp,5_2_grt,32.7,0.0,5.0,0,0,2006.1,70.94,15239,2026-12-23,d4d7a45
+vdsp_route,vdsp,5_4_repair,41.5,0.0,5.4,0,0,2029.3,70.95,15400,2026-12-23,d4d7a45
+vdsp_route,vdsp,6_final,41.5,0.0,7.4,,0,2029.3,70.95,15400,2026-12-23,d4d7a45

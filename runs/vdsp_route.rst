@@ -735,3 +735,57 @@ after the tree. The ECO stage's six SLVT swaps cleared all seven pins that its s
 over a limit, so no route was needed and none is left over. The ``clk`` registers of the top
 spread over 107.5 ps at SS and 87.5 ps at FF; the partitions are within 58.8 ps of the top's
 mean at every corner.
+
+``signoff run signoff/vdsp.toml -j 6 --record``, alone on the machine, on that layout::
+
+   PASS  equiv        6 of 6 items passed, 159 s
+   FAIL  structure    6 of 7 items passed, 37 s
+           fail drivers: 40 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0], scan_out[10], scan_out[11], scan_out[12], scan_out[13] and 35 more
+   PASS  gatesim      24 of 24 items passed, 1342 s
+   PASS  mutants      2 of 2 items passed, 1676 s
+
+Lock, design, size, equivalence, rtl, bench, coverage, placement, gate-level simulation and
+mutants passed. At 40 minutes the kernel's out-of-memory handler killed the routing check's
+process at 47.1 GB of resident memory, with only sign-off's own DRC windows beside it, and
+the run ended there. The machine has 48 GiB and had no swap; a 48 GB swap file under
+``/var/cache`` was added for the next run, which is outside the repository.
+
+The structure check's 40 nets are a real fault of the pipeline flops. ``top_scan.py`` moved
+each ``scan_out`` port onto the flop's output but left the partition side's net with the
+port's name, so ``write_verilog`` wrote the partition's scan output as the port bit, and a
+netlist reader joins the two. The own scan shift showed it too: every partition chain
+reached both its port and its pipeline flop (``scan_shift: FAIL: 40 of 44 chains of vdsp
+fail the shift``). The net now takes the flop's name with ``_d``, the final stage fails on
+any net that bears a port's name without carrying it (40 such nets on this layout, none on
+the fifth build's new scan stage but the four top chains' ports, which the stitch after
+placement joins), and the top is built again from its scan stage.
+
+The second fifth build, with the net renamed (commit ``d4d7a45`` scripts, from the scan stage
+on), repeated every figure of the table above to the last digit. On its final layout three
+groups of sign-off were run alone, side by side:
+
+- ``--only structure``: passed, 7 of 7 items; the 40 fighting drivers are gone.
+- ``--only timing`` (10 minutes): setup +41.5 ps at SS and hold +5.7 ps, so slack and
+  electrical pass and their pending rows for the scan outputs and the slew pins were
+  removed. Clocks fails on the pipeline flops::
+
+     fail port_skew/func/SS/clk: 0.071938 ns (at most 0.0588), scan_out_pipe_24/CLK at 0.8775, mean 0.8055; 16 of 42 port registers over
+     fail slew/func/TT: 119.16 ps (at most 60), scan_out_pipe_24/CLK; 16 of 1239 pins over
+
+  Sixteen flops at the strip's ends hang on long leaves of the tree, which the tree report
+  before routing had put within 12 ps of the mean. They need a clock leaf of their own at
+  each group.
+- ``--only lvs`` (34 minutes)::
+
+     fail shorts: 6 shorts: axi_araddr[0] to axi_araddr[1] to axi_araddr[2] to axi_araddr[3], axi_arburst[0] to axi_arlen[0] to axi_arsize[0] to axi_arsize[2], st_s0_data[100] to st_s0_data[101] to st_s0_data[102] to st_s0_data[103], ...
+
+  Each group is a set of partition output pins on one net inside the partition. Control's
+  netlist reads ``assign axi_araddr[0] = axi_arburst[1];`` for the address bits and burst
+  fields that the core holds fixed, and the slice's ``assign st_data[100] = st_data[96];``
+  for store bits that are always equal. Each partition's own LVS passes, but the top traces
+  the partitions' metal to their pins and finds separate top nets joined there. The fix is a
+  driver of its own for every output port in both partitions, so both have to be rebuilt.
+
+The whole run (``-j 6``, with the new swap file) was started on this layout's first build and
+stopped once the structure check had shown the netlist fault; it has not been made on the
+second build, and DRC, routing, grid, power and ir have not been run on it.

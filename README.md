@@ -19,7 +19,7 @@ The machine, its encoding, latencies and physical plan are in
 ## Targets and results
 
 Figures come from the runs named beside them, recorded in `runs/runs.csv`
-with the commit they were made on (up to `ee7afd7`; the latest runs are `control_route` run 16 and `lane_slice_route` eighth pass, both rebuilt and signed off again at commit `0ad32fe`, and `vdsp_route` fourth build on their views, from placement to its final layout and GDS on commit `c073847` scripts). Placement figures are at
+with the commit they were made on (up to `d4d7a45`; the latest runs are `control_route` run 16 and `lane_slice_route` eighth pass, both rebuilt and signed off again at commit `0ad32fe`, and `vdsp_route` fifth build on their views, from its scan stage to its final layout and GDS on commit `d4d7a45` scripts). Placement figures are at
 SS with scan flops, clock gates, 5% OCV and 35 ps uncertainty, ideal clocks
 and estimated wires. Routed figures use extracted parasitics. Every figure
 that rests on the SRAMs' typical-only timing, or on a partition's view, is an
@@ -36,18 +36,18 @@ estimate.
 | Lane slice setup slack, routed | sign-off at 0 | eighth pass, final layout after the clear stage and the ECO stage: +18.3 ps between registers and hold +6.1 ps extracted (-3.5 ps from `scan_en`, which only the flow times); no route markers; sign-off: setup +17.05 ps at SS, hold +6.10 ps at FF, met | `lane_slice_route` eighth pass |
 | Control setup slack after placement | -59 ps | -26.2 ps from `scan_en` with ideal clocks, -3.1 ps between registers (upright memories, run 11) | `control_route` |
 | Control setup slack, routed | sign-off at 0 | run 16, final layout: +16.2 ps between registers and hold +6.0 ps extracted after the repair and the ECO stage, routed clean; sign-off: setup +10.57 ps at SS, hold +2.92 ps at FF, met | `control_route` run 16 |
-| Top setup slack after global route | sign-off at 0 | fourth build, on the signed-off partitions' views with the tree balanced at every corner: -0.0 ps, hold +5.2 ps, no overflow (third build +29.1 ps with the partitions 136 ps early at SS) | `vdsp_route` fourth build |
-| Top setup slack, routed | sign-off at 0 | fourth build, final layout: -39.1 ps, missed, on five partition scan outputs into the `scan_out` ports (functional mode, half the core period), which the third build's early partition clock had hidden; between registers +397.0 ps, hold +3.2 ps extracted, no route markers, two pins 12 ps over the slew limit | `vdsp_route` fourth build |
+| Top setup slack after global route | sign-off at 0 | fifth build, on the signed-off partitions' views: +32.7 ps, hold +5.0 ps, no overflow | `vdsp_route` fifth build |
+| Top setup slack, routed | sign-off at 0 | fifth build, final layout: +41.5 ps at SS and hold +7.4 ps extracted, no route markers, no pin over a limit; sign-off's timing group alone: setup +41.5 ps, hold +5.7 ps, met; its clocks check fails on 16 scan output pipeline flops (port skew 71.9 ps at SS, clock slew 119 ps at TT) | `vdsp_route` fifth build |
 | Lane slice utilization | 47% | 47.0% after global route | `lane_slice_route` |
 | Control utilization | 54% | 19.75% on run 16's final layout, missed: its height is set by the upright instruction memories | `control_route` run 16 |
-| SLVT share of cells | at most 35% | slice 12.9% (eighth pass), control 8.6% (run 16), top 28.2% (fourth build), on the final layouts | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Clock skew at SS / FF | | on the extracted final layouts: slice 57.7 / 44.0 ps (eighth pass), control 54.9 / 39.6 ps (run 16, with the store queue's clock gates split; 134.7 / 143.2 ps on run 13); top `clk` 104.1 / 51.0 ps over its own registers (fourth build) | `lane_slice_route` eighth pass, `control_route` run 16, `vdsp_route` fourth build |
-| Partitions' registers against the top's mean clock | at most 58.8 ps (5% of the core period) | fourth build, final layout, from the flow's tree report: +5.1 to +22.3 ps at SS, -13.3 ps at TT (worst), -25.9 to -3.3 ps at FF (third build: -136.0 ps at SS); the own check across the levels has not been run on it | `vdsp_route` fourth build |
-| Outline | about 2.5 to 1 | 644.8 x 266.0 um (2.42 to 1), the top's final layout on the routed partitions' outlines (specification, Floorplan) | `vdsp_route` fourth build |
+| SLVT share of cells | at most 35% | slice 12.9% (eighth pass), control 8.6% (run 16), top 27.4% (fifth build), on the final layouts | `lane_slice_route`, `control_route`, `vdsp_route` |
+| Clock skew at SS / FF | | on the extracted final layouts: slice 57.7 / 44.0 ps (eighth pass), control 54.9 / 39.6 ps (run 16, with the store queue's clock gates split; 134.7 / 143.2 ps on run 13); top `clk` 107.5 / 87.5 ps over its own registers (fifth build) | `lane_slice_route` eighth pass, `control_route` run 16, `vdsp_route` fifth build |
+| Partitions' registers against the top's mean clock | at most 58.8 ps (5% of the core period) | fifth build, final layout, from the flow's tree report: +28.5 ps at SS, -15.0 ps at TT, -31.8 ps at FF (worst; third build -136.0 ps at SS); the own check across the levels has not been run on it | `vdsp_route` fifth build |
+| Outline | about 2.5 to 1 | 644.8 x 266.0 um (2.42 to 1), the top's final layout on the routed partitions' outlines (specification, Floorplan) | `vdsp_route` fifth build |
 | Channels between partitions | at most 12 um | 11.88, 11.88, 11.88; north 11.88 | top trial floorplan |
 | Static IR drop | 0.6% a partition, 2.4% top | not measured yet | |
-| Placed cells | about 139,000 | about 236,900 (4 x 46,843 + 34,470 + 15,026 top, on the final layouts), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Whole sign-off at every level | SIGNOFF PASS | control: SIGNOFF PASS, 27 checks pass (run 16, again at commit `0ad32fe`); slice: SIGNOFF PASS, 27 checks pass (eighth pass, again at `0ad32fe`); both recorded; top: no run has ended, the fourth build's passed 13 checks before it was killed out of memory in the routing check | `control_route` run 16, `lane_slice_route` eighth pass, `vdsp_route` fourth build |
+| Placed cells | about 139,000 | about 237,200 (4 x 46,843 + 34,470 + 15,400 top, on the final layouts), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
+| Whole sign-off at every level | SIGNOFF PASS | control: SIGNOFF PASS, 27 checks pass (run 16, again at commit `0ad32fe`); slice: SIGNOFF PASS, 27 checks pass (eighth pass, again at `0ad32fe`); both recorded; top: no whole run has ended (killed out of memory in the routing check twice); on the fifth build, structure passes, timing fails only on the pipeline flops' clocks, and LVS fails on six groups of partition output pins that share a net inside the partition | `control_route` run 16, `lane_slice_route` eighth pass, `vdsp_route` fifth build |
 
 ## Status
 
@@ -80,16 +80,23 @@ fourth build's final layout the partitions sit within +22.3 ps at SS and
 -25.9 ps at FF of the top's mean (limit 58.8 ps), and flat timing's port misses
 fell from -118.7 ps of setup and -91.8 ps of hold to -28.3 ps and -19.8 ps.
 
-What that balance uncovered is open. Five partition scan outputs miss setup into
-the top's `scan_out` ports (-39.1 ps on the final layout), since the route from a
-partition's scan pin to its port on the south edge takes up to 245 ps, and AXI4
-read data into control's load return registers misses hold in flat timing
-(-19.8 ps at SS). The whole sign-off run on the fourth build passed its first 13
-checks, crossings and the grid among them, and was then killed by the kernel
-when its routing check's process reached 45.6 GB beside the own flat timing
-runs; it is to be run again alone. A run of its timing group alone failed only on
-those scan outputs (-42.1 ps at SS, six endpoints) and the two slew pins, with
-hold met at +3.2 ps.
+The balance uncovered paths that the early partition clock had hidden, and the
+fifth build closes the flow's figures on them. Each partition's scan chain now
+ends in a flop of the top beside its `scan_out` port, since the partitions'
+clock-to-pin time with the route down a channel took more than the half period
+that the functional mode gives those ports, and each AXI4 input passes a delay
+cell for the hold that flat timing reads into control. The final layout has
++41.5 ps of setup, +7.4 ps of hold, no route marker and no pin over a limit.
+
+Sign-off of the top is open. No whole run has ended: the routing check's process
+grew past the machine's 48 GiB and was killed, once beside other runs and once
+alone; a swap file has since been added. Run alone on the fifth build, its
+structure group passes, its timing group meets setup and hold but fails the
+clocks check on 16 scan output pipeline flops at the strip's ends (71.9 ps from
+the port registers' mean at SS, 119 ps of clock slew at TT), and LVS finds six
+shorts where a partition drives several output pins from one net (tied AXI4
+fields in control, equal store bits in the slice). The last needs both
+partitions rebuilt with a driver for every output port.
 
 | Item | State |
 |---|---|
@@ -98,9 +105,9 @@ hold met at +3.2 ps.
 | Mutants and coverage | in CI; control's last survivor is caught by the control unit bench, run as an extra bench, but survives the top-level bench alone, which is what counts at a release (listed in `signoff/pending`) |
 | Lane slice | eighth pass, rebuilt twice from an empty build folder with identical figures: ECO +18.3 ps between registers and hold +6.1 ps, final layout, GDS and views; whole sign-off SIGNOFF PASS, recorded (again at commit `0ad32fe`) |
 | Control | run 16, rebuilt twice from an empty build folder with identical figures: routed clean, ECO +16.2 ps and hold +6.0 ps, final layout, GDS and views; whole sign-off SIGNOFF PASS, recorded (again at commit `0ad32fe`) |
-| Top | fourth build: final layout and GDS on the signed-off partitions' views, the tree balanced at every corner (+22.3 / -25.9 ps at SS / FF), -39.1 ps on five partition scan outputs into the `scan_out` ports, hold +3.2 ps, two slew pins; its whole sign-off run passed 13 checks and was killed out of memory in the routing check (`vdsp_route`) |
-| Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); on the fourth build's routed levels flat timing passes inside every level and misses at the ports (-28.3 ps setup into `scan_out`, -19.8 ps hold from `axi_rdata` into control at SS); reset and scan shift passed on the third build; targets not yet run, as they need the top's sign-off reports |
-| Whole sign-off, RTL freeze | RTL frozen at `6daaf05`, outlines in the specification; control and slice SIGNOFF PASS (recorded); top open; `make signoff` builds the partitions side by side from an empty build folder, and its top and sign-off steps have not yet run in one pass |
+| Top | fifth build: final layout and GDS on the signed-off partitions' views, +41.5 ps setup and +7.4 ps hold extracted, partitions within +28.5 / -31.8 ps of the top's mean at SS / FF, scan output pipeline flops and AXI4 input delay cells; sign-off groups run alone: structure passes, timing fails on the pipeline flops' clocks, LVS on six shared partition output nets; no whole run has ended (`vdsp_route`) |
+| Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); on the fifth build's routed levels flat timing passes inside every level and at every corner and mode but one, -3.2 ps of hold at FF from slice 2's rotate output into the top; scan shift passes through all 44 chains (it failed on the fifth build's first layout, whose netlist joined each chain end to its port); reset passed on the third build; targets not yet run, as they need the top's whole sign-off reports |
+| Whole sign-off, RTL freeze | RTL frozen at `6daaf05`, outlines in the specification; control and slice SIGNOFF PASS (recorded); top open (no whole run has ended; its clocks and LVS checks fail on the fifth build); `make signoff` builds the partitions side by side from an empty build folder, and its top and sign-off steps have not yet run in one pass |
 | ECO A and ECO B | not started |
 
 ## Using the repository
