@@ -687,6 +687,128 @@ def isa():
     return case
 
 
+# moves that do nothing
+
+IDLE_OUT = 0x4000
+
+# Moves on bus 0 or bus 1 that name vr3 and do nothing, with a note for the listing. The name
+# dstN stands for vr3 into destination N, which the assembler does not write.
+IDLE_READS_BUS0 = [
+    ("?g0 vr3 -> vr4", "false guard"),
+    ("?!g1 vr3 -> vr4", "inverted guard, false"),
+    ("?never vr3 -> vr4", "never"),
+    ("vr3 -> fma.b", "bus 0 has no fma.b socket"),
+    ("vr3 -> sr4", "scalar destination"),
+    ("dst29", "unused port 29"),
+    ("dst0", "vr3 with destination 0, no move"),
+]
+IDLE_READS_BUS1 = [
+    ("?g0 vr3 -> fma.b", "false guard"),
+    ("?never vr3 -> fma.b", "never"),
+    ("vr3 -> fma.a", "bus 1 has no fma.a socket"),
+    ("vr3 -> sr4", "scalar destination"),
+    ("dst13", "unused port 13"),
+    ("dst0", "vr3 with destination 0, no move"),
+]
+
+# Bank sections: bank, word address, and the triggers with an opcode without a meaning, one
+# instruction each as (slot, opcode, other slot, other move)
+IDLE_BANKS = [
+    ("spa", 0x11, [(2, 2, None, None)]),
+    ("spa", 0x62, [(0, 13, None, None)]),
+    ("spb", 0xA7, [(3, 7, None, None)]),
+    ("spb", 0xFE, [(1, 14, None, None)]),
+    ("spa", 0x30, [(0, 4, 2, "#0 -> spa.ld")]),
+    ("spb", 0x80, [(1, 9, 2, "#0x8809 -> spb.st")]),
+    ("spa", 0xC4, [(2 - 2 * (op % 2), op, None, None) for op in range(2, 16)]),
+    ("spb", 0x40, [(1 + op % 3, op, None, None) for op in range(2, 16)]),
+]
+
+
+def idle_slot(text):
+    """Slot word of a move, or of vr3 into the unused destination dstN."""
+    if text.startswith("dst"):
+        return (int(text[3:]) << 24) | (DST_ID["vr"] << 4) | 3
+    return parse_move(text).encode()
+
+
+def idle_bank_block(p, index, bank, address, triggers):
+    """Words A to A+2 of a bank stored, A loaded, then the triggers, then every word read back."""
+    unit = 0 if bank == "spa" else 1
+    values = [0x1100 * (k + 1) + index for k in range(3)]
+    p.note(f"{bank} opcodes {', '.join(str(op) for _, op, _, _ in triggers)} at word {address:#x}")
+    block = Block()
+    block.at(0, f"#{address:#x} -> ag{unit}.addr")
+    block.at(1, f"#1 -> ag{unit}.step")
+    for k, value in enumerate(values):
+        block.at(4 + k, f"#{value:#x} -> {bank}.st")
+    block.at(7, f"#{address:#x} -> ag{unit}.addr")
+    block.at(10, f"#0 -> {bank}.ld", comment=f"word {address:#x}")
+    for k, (slot, op, other_slot, other) in enumerate(triggers):
+        words = [0] * 4
+        words[slot] = parse_move(f"#{0x7700 + 16 * index + op:#x} -> {bank}.ld").encode() | (op << 20)
+        if other:
+            words[other_slot] = parse_move(other).encode()
+        comment = "no access, no advance" + (f", slot {other_slot} loses" if other else "")
+        block.exact(14 + k, words, comment=comment)
+    read = 14 + len(triggers) + 3
+    block.at(read, f"{bank} -> gst", comment=f"word {address:#x} from before the triggers")
+    block.at(read + 1, f"ag{unit} -> xs")
+    block.at(read + 2, f"#0 -> {bank}.ld", comment=f"word {(address + 1) & 0xFF:#x}")
+    block.at(read + 3, f"#0 -> {bank}.ld", "xin -> gst")
+    block.at(read + 5, f"{bank} -> gst")
+    block.at(read + 6, f"{bank} -> gst")
+    block.emit(p, read + 7)
+
+
+def idle_moves():
+    case = Case("idle_moves", "vector reads beside a lower move on the same read port that does "
+                              "nothing (false guard, no connection, scalar or unused destination, "
+                              "lost socket) or that executes, and bank triggers with an opcode "
+                              "without a meaning, alone and beside a load or store of their bank")
+    p = case.program
+    p.note("upper bus of a read port beside a lower move that does nothing")
+    p.emit(f"#0x3333 -> vr3 | #0 -> g0 | #{IDLE_OUT:#x} -> gsa | -")
+    p.emit("#0x5555 -> vr5 | #1 -> g1 | - | -")
+    p.nop(2)
+    p.emit("?g0 vr3 -> vr4 | - | ?!g0 vr5 -> vr4 | -", comment="bus 2 writes vr5 into vr4")
+    p.emit("")
+    p.emit("vr4 -> gst | - | - | -")
+
+    # bus 2 beside bus 0
+    for text, comment in IDLE_READS_BUS0:
+        p.emit_raw([idle_slot(text), 0, idle_slot("vr5 -> gst"), 0], comment=f"{comment}, gst of vr5")
+    p.emit("vr3 -> fma.a | - | vr5 -> gst | -", comment="both execute, gst of vr3", allow=True)
+
+    # bus 3 beside bus 1
+    for text, comment in IDLE_READS_BUS1:
+        p.emit_raw([0, idle_slot(text), 0, idle_slot("vr5 -> vr6")], comment=f"{comment}, vr6 from vr5")
+        p.emit("vr6 -> gst | - | - | -")
+    p.emit("#-1 -> xl.msb | vr3 -> xl.msb | - | vr5 -> vr6", comment="slot 1 loses xl, vr6 from vr5",
+           allow=True)
+    p.emit("vr6 -> gst | - | - | -")
+    p.emit("#0x0707 -> vr7 | vr3 -> vr4 | - | vr5 -> valu.a",
+           comment="slot 1 loses the register file write, valu.a from vr5", allow=True)
+    p.emit("#0 -> valu.or")
+    p.emit("valu -> gst")
+    p.emit("vr4 -> gst")
+    p.emit("vr7 -> gst")
+    p.emit("- | vr3 -> fma.b | - | vr5 -> vr6", comment="both execute, vr6 from vr3", allow=True)
+    p.emit("vr6 -> gst | - | - | -")
+    case.expected_warnings = ["receives vr3 through the shared read port"]
+
+    # bank triggers with an opcode without a meaning
+    for index, (bank, address, triggers) in enumerate(IDLE_BANKS):
+        idle_bank_block(p, index, bank, address, triggers)
+
+    halt(p, 0x1D1E)
+    case.expected_drops = 10
+    case.rd_window = (0, 0x1000)
+    case.wr_window = (IDLE_OUT, IDLE_OUT + 0x1000)
+    case.mbox = 0x1D1E
+    return case
+
+
 # rotate
 
 def rotate():
@@ -2328,6 +2450,7 @@ def all_cases(load_limit=None):
     return [
         workload(),
         isa(),
+        idle_moves(),
         rotate(),
         gload(load_limit),
         spad(),

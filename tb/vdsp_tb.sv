@@ -1717,6 +1717,7 @@ module vdsp_tb;
       "workload": test_workload();
       "isa": begin
         test_plain("isa", 1);
+        test_plain("idle_moves", 1);
         test_plain("fma", 1);
         test_plain("fma_rounding", 1);
       end

@@ -270,12 +270,19 @@ module lane_slice
     );
   end
 
-  // scratchpad banks, where op bit 0 selects a store
+  // scratchpad banks, where op 0 loads and op 1 stores; a trigger with another op takes its
+  // socket but does not access the bank
+  logic bank_a_access;
+  logic bank_b_access;
+
+  assign bank_a_access = socket_write[SOCKET_SPA] & (socket_op[SOCKET_SPA][3:1] == 3'd0);
+  assign bank_b_access = socket_write[SOCKET_SPB] & (socket_op[SOCKET_SPB][3:1] == 3'd0);
+
   scratchpad_bank u_bank_a (
     .clk        (clk),
     .rst_n      (rst_n),
     .issue      (issue),
-    .access     (socket_write[SOCKET_SPA]),
+    .access     (bank_a_access),
     .store      (socket_op[SOCKET_SPA][0]),
     .address    (address_a),
     .write_data (socket_value[SOCKET_SPA]),
@@ -286,7 +293,7 @@ module lane_slice
     .clk        (clk),
     .rst_n      (rst_n),
     .issue      (issue),
-    .access     (socket_write[SOCKET_SPB]),
+    .access     (bank_b_access),
     .store      (socket_op[SOCKET_SPB][0]),
     .address    (address_b),
     .write_data (socket_value[SOCKET_SPB]),

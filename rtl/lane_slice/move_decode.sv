@@ -67,12 +67,13 @@ module move_decode
   end
 
   // share the register file read ports, port 0 for buses 0 and 2 and port 1 for buses 1
-  // and 3, with the lower bus naming the register when both read
+  // and 3, with the lower bus naming the register when both moves execute. A lower move
+  // that does nothing reads nothing, so the upper bus names the register.
   localparam int VR = int'(SRC_VR) - 16;
   localparam int LRB = int'(SRC_LRB) - 16;
 
-  assign read_index[2:0] = source_select[VR] ? source[2:0] : source[32+2:32];
-  assign read_index[5:3] = source_select[16+VR] ? source[16+2:16] : source[48+2:48];
+  assign read_index[2:0] = (moves[0] & source_select[VR]) ? source[2:0] : source[32+2:32];
+  assign read_index[5:3] = (moves[1] & source_select[16+VR]) ? source[16+2:16] : source[48+2:48];
 
   // remove the load return buffer head once, however many buses read it
   always_comb begin

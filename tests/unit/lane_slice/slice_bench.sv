@@ -93,6 +93,12 @@ module slice_bench;
     return '{valid: 1'b1, imm: 1'b1, src: value, dst: 4'(destination - 5'd16), op: op};
   endfunction
 
+  // a move that control dropped, with its fields still on the bus
+  function automatic move_t dropped(move_t m);
+    m.valid = 1'b0;
+    return m;
+  endfunction
+
   function automatic logic [VW-1:0] splat(logic [15:0] value);
     return {LANES{value}};
   endfunction
@@ -266,6 +272,21 @@ module slice_bench;
     issue(mv(SRC_VR, 3'd7, DST_GST, 4'd0));
     expect_store(splat(16'h1002), "register write from bus 0");
 
+    // a lower move that does nothing reads nothing, so the upper bus names the register
+    issue(dropped(mv(SRC_VR, 3'd2, DST_VR, 4'd7)), NO_MOVE, mv(SRC_VR, 3'd3, DST_GST, 4'd0));
+    expect_store(splat(16'h1003), "bus 2 read beside a dropped bus 0 read");
+    issue(mv(SRC_VR, 3'd2, DST_FMA_B, 4'd0), NO_MOVE, mv(SRC_VR, 3'd4, DST_GST, 4'd0));
+    expect_store(splat(16'h1004), "bus 2 read beside a bus 0 read into a socket it lacks");
+    issue(NO_MOVE, dropped(mv(SRC_VR, 3'd2, DST_XL, 4'd0)), NO_MOVE, mv(SRC_VR, 3'd5, DST_VR, 4'd7));
+    issue(mv(SRC_VR, 3'd7, DST_GST, 4'd0));
+    expect_store(splat(16'h1005), "bus 3 read beside a dropped bus 1 read");
+    issue(NO_MOVE, mv(SRC_VR, 3'd2, DST_FMA_A, 4'd0), NO_MOVE, mv(SRC_VR, 3'd6, DST_VR, 4'd7));
+    issue(mv(SRC_VR, 3'd7, DST_GST, 4'd0));
+    expect_store(splat(16'h1006), "bus 3 read beside a bus 1 read into a socket it lacks");
+    issue(NO_MOVE, mv(SRC_VR, 3'd2, DST_FMA_B, 4'd0), NO_MOVE, mv(SRC_VR, 3'd6, DST_VR, 4'd7));
+    issue(mv(SRC_VR, 3'd7, DST_GST, 4'd0));
+    expect_store(splat(16'h1002), "bus 3 read with bus 1 on port 1");
+
     // two writes to the register file: the lowest bus wins
     issue(NO_MOVE, imm(16'h2222, DST_VR, 4'd1), imm(16'h3333, DST_VR, 4'd2), imm(16'h4444, DST_VR, 4'd3));
     issue(mv(SRC_VR, 3'd1, DST_GST, 4'd0));
@@ -322,6 +343,29 @@ module slice_bench;
     issue(NO_MOVE);
     issue(NO_MOVE, NO_MOVE, mv(SRC_SPB, 3'd0, DST_GST, 4'd0));
     expect_store(splat(16'h5A5A), "load after store of the same word");
+
+    // a bank trigger with another opcode takes its socket but neither loads nor stores
+    issue(NO_MOVE, NO_MOVE, imm(16'h7702, DST_SPA, 4'd2), NO_MOVE, 8'd3);
+    issue(imm(16'h7703, DST_SPA, 4'd3), NO_MOVE, NO_MOVE, NO_MOVE, 8'd4);
+    issue(NO_MOVE, imm(16'h770E, DST_SPB, 4'd14), NO_MOVE, NO_MOVE, 8'd0, 8'd105);
+    issue(NO_MOVE, NO_MOVE, NO_MOVE, imm(16'h770F, DST_SPB, 4'd15), 8'd0, 8'd104);
+    issue(imm(16'h7704, DST_SPA, 4'd4), NO_MOVE, mv(SRC_VR, 3'd0, DST_SPA, 4'd0), NO_MOVE, 8'd5);
+    issue(NO_MOVE, imm(16'h7709, DST_SPB, 4'd9), imm(16'h8888, DST_SPB, 4'd1), NO_MOVE, 8'd0, 8'd103);
+    issue(NO_MOVE);
+    issue(NO_MOVE);
+    issue(mv(SRC_SPA, 3'd0, DST_GST, 4'd0));
+    expect_store(splat(16'h0A02), "bank A result after triggers without a meaning");
+    issue(NO_MOVE, NO_MOVE, mv(SRC_SPB, 3'd0, DST_GST, 4'd0));
+    expect_store(splat(16'h5A5A), "bank B result after triggers without a meaning");
+    issue(mv(SRC_VR, 3'd0, DST_SPA, 4'd0), NO_MOVE, NO_MOVE, NO_MOVE, 8'd4);
+    issue(NO_MOVE, mv(SRC_VR, 3'd0, DST_SPB, 4'd0), NO_MOVE, NO_MOVE, 8'd0, 8'd104);
+    issue(NO_MOVE, mv(SRC_VR, 3'd0, DST_SPB, 4'd0), NO_MOVE, NO_MOVE, 8'd0, 8'd103);
+    issue(mv(SRC_SPA, 3'd0, DST_GST, 4'd0));
+    expect_store(splat(16'h0A04), "bank A word after a trigger with op 3");
+    issue(NO_MOVE, NO_MOVE, mv(SRC_SPB, 3'd0, DST_GST, 4'd0));
+    expect_store(splat(16'h0B04), "bank B word after a trigger with op 15");
+    issue(NO_MOVE, NO_MOVE, mv(SRC_SPB, 3'd0, DST_GST, 4'd0));
+    expect_store(splat(16'h0B03), "bank B word after op 9 won over a store");
 
     // load return buffer
     $display("slice_bench: load return buffer");
