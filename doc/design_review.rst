@@ -136,8 +136,8 @@ failing case, the fix that is now in the specification, and the bench run
        paths untimed and unrepaired, because OpenSTA passes no edge through
        such a gate.
      - minor
-     - The flow's constraints leave ``scan_en`` free, and only the sign-off
-       shift mode sets it.
+     - The flow's constraints and the sign-off shift mode leave ``scan_en``
+       free and time it, and only the sign-off functional mode holds it at 0.
      - The flow's shift-mode timing report after the clock tree, with no
        unclocked register (not yet run)
    * - DR-14

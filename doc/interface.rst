@@ -147,7 +147,8 @@ input packet or with an input packet that the node takes out. The node serves
 one request at a time. A second request for the node while it is busy is
 answered at once, in its own slot, with ``err`` set and the request not
 carried out. So is a request that meets the core-reset flag. A response
-answers its request within 64 ring cycles while the core runs its clock.
+answers its request within 64 ring cycles while ``clk`` runs at its rated
+period.
 
 .. list-table:: Ring registers
    :header-rows: 1
@@ -159,8 +160,9 @@ answers its request within 64 ring cycles while the core runs its clock.
    * - 0x00
      - ``CTRL``
      - W
-     - Bit 0 START, bit 1 STOP. START while running is an error. STOP while
-       stopped does nothing. Reads give 0.
+     - Bit 0 START, bit 1 STOP. START and STOP together start a stopped
+       core. START while running, with or without STOP, is answered with
+       ``err`` and changes nothing. STOP while stopped does nothing.
    * - 0x01
      - ``STATUS``
      - R, W1C
@@ -198,22 +200,24 @@ answers its request within 64 ring cycles while the core runs its clock.
    * - 0x09
      - ``RD_LIMIT``
      - RW
-     - Read window limit, excluded
+     - Read window limit, all 32 bits
    * - 0x0A
      - ``WR_BASE``
      - RW
-     - Write window base
+     - Write window base, all 32 bits
    * - 0x0B
      - ``WR_LIMIT``
      - RW
-     - Write window limit, excluded
+     - Write window limit, all 32 bits
 
 Writes to ``IMEM_ADDR``, ``IMEM_DATA``, ``START_PC`` and the windows are
 accepted only while stopped. Otherwise they are answered with ``err`` and
 change nothing. An unmapped address is answered with ``err``, and a read of
-it gives 0. All registers reset to 0 with the core, and ``STATUS`` then reads
-stopped. A ring write to ``STATUS`` in the cycle in which the core sets an
-error bit leaves that bit set.
+it gives 0. A write to ``PC`` or ``MBOX`` changes nothing, and a read of
+``CTRL`` or ``IMEM_DATA`` gives 0. Neither is answered with ``err``. All
+registers reset to 0 with the core, and ``STATUS`` then reads stopped. A
+ring write to ``STATUS`` in the cycle in which the core sets an error bit
+leaves that bit set.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -228,7 +232,8 @@ Pass-through
    * - ``pt_in_data``
      - in
      - 288
-     - Captured by stage 1 on every ``pt_clk`` edge
+     - Captured by stage 1 on every ``pt_clk`` edge out of reset
+       (specification, Resets and stop)
    * - ``pt_out_data``
      - out
      - 288
@@ -395,9 +400,9 @@ Meeting requests
      - Cannot happen: a bank has one access an instruction
    * - Load of a word in the instruction after a store to it
      - Returns the stored value
-   * - Scalar write to an address generator and a trigger of its bank in the
-       next instruction
-     - The write wins and the advance is lost
+   * - Scalar write to an address generator or ``gsa``, and a trigger of its
+       bank or a ``gst`` in the next instruction
+     - The trigger uses the old address; the write wins over its advance
    * - Program load or window write while running
      - Answered with ``err``, no change
    * - Ring request while the core is in reset
@@ -412,7 +417,8 @@ Meeting requests
      - Stalls at D until the last R beat of the oldest arrives
    * - Global load with four loads unread, in an instruction that reads no
        ``lrb``
-     - Not issued; bit 8 of ``STATUS`` set, core stops
+     - Not issued, nor any other move of its instruction, and ``PC`` keeps
+       its address; bit 8 of ``STATUS`` set, core stops
    * - Read of ``lrb`` before the data arrived
      - Stalls at D until it is in the buffer
    * - Read of ``lrb`` with no load unread

@@ -71,7 +71,8 @@ An instruction is four 32-bit slots. Slot ``b`` sits in bits
    * - 23:20
      - ``op``
      - Opcode of a trigger port, or the register index of a register file
-       write port; 0 elsewhere
+       write port; 0 elsewhere. ``gld``, ``gst`` and ``rot`` have no
+       operations and ignore ``op``.
    * - 19
      - ``imm``
      - 1 when the source is an immediate
@@ -178,8 +179,8 @@ its bus does not connect.
    * - 4
      - ``grd``
      - scalar
-     - Writes bit 0 of the value to guard ``g[op]`` (``op`` 0 to 2; 3 does
-       nothing)
+     - Writes bit 0 of the value to guard ``g[op]`` (``op`` 0 to 2; other
+       values do nothing)
    * - 5
      - ``ag0``
      - scalar
@@ -520,20 +521,21 @@ not read, and a store writes them as zero. A load is one AXI4 read burst of
 two 32-byte beats. A global store writes the 512
 bits of a ``gst`` move at the address in ``gsa``, which then advances by 64.
 Address bits 5:0 are ignored. An access is issued only inside its memory
-window (``RD_BASE`` to ``RD_LIMIT`` for loads, ``WR_BASE`` to ``WR_LIMIT`` for
-stores, the limit excluded). Outside it, the access is not issued, the status
-shows the window error and the core stops. A read or write response other than
-OKAY sets its error bit in the status and stops the core, and the data of
-such a read is still delivered.
+window (``RD_BASE`` and ``RD_LIMIT`` for loads, ``WR_BASE`` and ``WR_LIMIT``
+for stores). It is inside when its line address (bits 5:0 zero) is at least
+the base and below the limit, as the registers hold them. Outside it, the
+access is not issued, the status shows the window error and the core stops.
+A read or write response other than OKAY sets its error bit in the status and
+stops the core, and the data of such a read is still delivered.
 
 A load is in flight from its issue until its last R beat arrives, and at
 most four loads are in flight (three after ECO B). Its data then waits in one
 of the four return buffer entries until an ``lrb`` read takes it. A program
 may therefore have at most four loads issued and not yet read. A load issued
 with four unread, in an instruction that reads no ``lrb``, could only go on
-after a later instruction's read, so it is not issued: bit 8 of the status
-is set and the core stops. Every stall on a load thus ends once the memory
-answers.
+after a later instruction's read, so it is refused instead of stalled (the
+interface document gives the outcome under Meeting requests). Every stall on
+a load thus ends once the memory answers.
 
 A load waits until every earlier store has its write response, and a store's
 address is not sent while any earlier load is in flight, because AXI4 does not
@@ -577,7 +579,8 @@ path.
 A latency of L means that the result can be the source of a move in the
 instruction L after the trigger, counting issued instructions. The reference
 model, the test programs and the hand-scheduled code use exactly these
-figures. A program that reads a result earlier gets an undefined value.
+figures. A move that reads a result earlier gets the previous one, except
+that an ``lrb`` read waits for its load (see Stalls).
 
 .. list-table:: Latencies
    :header-rows: 1
@@ -620,9 +623,11 @@ figures. A program that reads a result earlier gets an undefined value.
      - three delay slots
 
 A write to an address generator in instruction ``i`` and a trigger of its
-bank in instruction ``i+1`` meet in one cycle: the write wins and the advance
-of ``i+1`` is lost. A jump in a delay slot of another jump takes effect four
-instructions after its own issue, as the pipeline gives.
+bank in instruction ``i+1`` meet in one cycle. The trigger uses the old
+address, and the write wins over its advance. A ``gsa`` write and a ``gst``
+in the next instruction meet in the same way. A jump in a delay slot of
+another jump takes effect four instructions after its own issue, as the
+pipeline gives.
 
 Stalls
 ------
@@ -666,14 +671,18 @@ undefined until written, so a program opens an accumulation with ``macz``. You l
 through the ring into the instruction memory, set the windows and the start
 PC, and write START. Fetch then begins at ``START_PC``. A STOP write, a halt
 move, a window error or an error response ends fetch at an instruction
-boundary. The instructions already past D complete, outstanding loads and
-stores complete, the return buffers and counts clear, and only then does the
-status show stopped. Registers, accumulators, address generators and unit
-pipelines keep their state, a jump whose delay slots the stop cut short is
-dropped, and a unit that was in mid-operation resumes after
-the next START as if the stop had been a stall. Program load and window writes
-are accepted only while stopped and are answered with an error otherwise,
-because the instruction memory is single-ported and read every cycle.
+boundary. The instructions already past D and the outstanding loads and
+stores complete. The return buffers and counts then clear, and only then does
+the status show stopped. Loads not yet read are thus discarded, so resume a
+program only at a point where no load is unread. Writes of guards, address
+generators, ``gsa`` and ``rotc`` by instructions past D land during the
+drain, so the first instructions after START see them at once. The slices'
+unit pipelines freeze and resume after the next START as after a stall.
+Registers, accumulators and address generators keep their state. A jump or
+halt whose delay slots the stop cut short is dropped, so a dropped halt
+leaves bit 2 of ``STATUS`` clear. Program load and window writes are accepted
+only while stopped and are answered with an error otherwise, because the
+instruction memory is single-ported and read every cycle.
 
 Clocks, resets and modes
 ------------------------
@@ -697,6 +706,10 @@ Clocks, resets and modes
      - ``pt_clk``
      - 1.0 ns, asynchronous
      - the two pass-through stages
+
+Every clock-domain crossing is a handshake, so any clock may run slower than
+rated. Only the ring's response bound (interface document, Register ring)
+assumes ``clk`` at its rated period.
 
 Each domain has its own active-low reset port (``rst_n``, ``ring_rst_n``,
 ``pt_rst_n``), and the core domain also has a power-on reset, ``por_n``.
@@ -733,18 +746,28 @@ the synchronizers.
    * - Ring reset alone
      - The core keeps running. A handshake in progress is abandoned on both
        sides. A write that the core side had already taken still takes effect.
+       The node drops every packet that reaches it before the third
+       ``ring_clk`` edge after ``ring_rst_n`` rises, so the ring must be idle
+       until then.
    * - Pass-through reset
-     - Both stages clear, and ``pt_out_data`` is zero until the first data
-       captured after release reaches it.
+     - Both stages clear. Stage 1 captures from the third ``pt_clk`` edge
+       after ``pt_rst_n`` rises, and ``pt_out_data`` is zero until that data
+       reaches it.
 
 The sign-off modes are ``func`` and ``shift``. In ``shift`` all three clocks
-run at 10 ns, ``scan_en`` and ``test_mode`` are 1, and each scan chain holds
-one clock domain. Clock gates are ICG cells with ``scan_en`` on their test
-enable. The flow leaves ``scan_en`` free so that shift paths are timed and
-hold-repaired, and only the sign-off modes set it: ``shift`` holds ``scan_en``
-and ``test_mode`` at 1, and ``func`` holds both at 0
-(``constraints/func_static.sdc``), since neither changes during functional
-operation.
+run at 10 ns from one edge, and each scan chain holds one clock domain. Clock
+gates are ICG cells with ``scan_en`` on their test enable. The tester moves
+``scan_en`` in step with the shift clocks, so ``shift`` times it from ``clk``
+into the scan enables of every domain, with half the shift period (5 ns)
+outside the top's pin and the top's 300 ps of wire on top of that at a
+partition's pin. The change between shift and capture is thus checked for
+setup and hold at every level and in the flat timing across the levels.
+``func`` holds ``scan_en`` at 0 (``constraints/func_static.sdc``).
+``test_mode`` is held by case analysis in both modes, at 1 in ``shift`` and at
+0 in ``func``, because it does not change during a test or in functional
+operation. The flow leaves ``scan_en`` free, timed at the core clock with the
+top's 300 ps outside a partition's pin, so that shift paths are timed and
+hold-repaired there.
 
 Pass-through bus
 ----------------
@@ -881,13 +904,14 @@ plus 100 ps of top wiring. Of that wiring, each AXI4 input spends about 43 ps
 at SS in one HB3 delay cell after its port buffer. Control's timing view gives
 its input hold checks a fixed clock latency, on which the 5% on-chip variation
 does not act, and flat timing read hold into control's load return registers
-about 20 ps worse than the top did with the view. ``scan_en`` and ``test_mode`` come straight from
-the top's pins; the flow gives them a 300 ps budget at the core clock, and
-sign-off times them in shift mode only, since its functional mode holds them
-at 0. For the same reason the top's functional constraints drop the setup check
-from its ``scan_in`` ports: the partitions' timing views have no arc from
-``scan_en`` that would remove those paths at the top, and the flat timing of
-the own checks shows that none is left once ``scan_en`` is 0.
+about 20 ps worse than the top did with the view. ``scan_en`` and
+``test_mode`` come straight from the top's pins with no register in the top
+(Clocks, resets and modes gives their timing in each mode). The top's
+functional constraints drop the setup check from its ``scan_in`` ports,
+because ``func`` holds ``scan_en`` at 0 and the partitions' timing
+views have no arc from ``scan_en`` that would remove those paths at the top.
+The flat timing across the levels shows that none is left once ``scan_en``
+is 0.
 
 Each partition's chain reaches its ``scan_out`` port through a pipeline flop
 on the top's ``clk``, placed beside the port. In functional mode a

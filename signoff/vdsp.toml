@@ -109,10 +109,16 @@ to = ["u_ring.answer_data", "u_ring.answer_err"]
 reason = "the core's response fields, held by the core side until the acknowledge falls and sampled on ring_clk only after the synchronized acknowledge rises"
 
 [[crossing]]
-scheme = "other"
+scheme = "qualified"
 from = ["ring_req_addr", "ring_req_wdata", "ring_req_write"]
 to = ["cfg_addr", "cfg_wdata", "cfg_write"]
-reason = "the ring request's fields, held by the ring slave from before its request rises until the acknowledge, into control's configuration port, which samples them only once the bridge has seen the synchronized request; the qualifying enable lies inside control's view, where this check does not look, and the bench's configuration tests cover the handshake"
+reason = "the ring request's fields, held by the ring slave from before its request rises until the acknowledge; the configuration bridge loads them only on its start, in its idle state with the request through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "the scan enable, which the tester moves in step with the three shift clocks, all at one period from one edge; the shift mode times it from clk's reference into every domain's scan enables as a single-period path"
 
 [[crossing]]
 scheme = "other"
@@ -123,8 +129,31 @@ reason = "partition scan inputs: in functional mode scan_en is 0 and no scan flo
 [[crossing]]
 scheme = "static"
 from = [
-  "u_control.axi_awlen", "u_control.axi_awsize", "u_control.axi_awburst", "u_control.axi_awaddr",
-  "u_control.axi_arlen", "u_control.axi_arsize", "u_control.axi_arburst", "u_control.axi_araddr",
-  "u_control.axi_wdata", "u_control.axi_rready", "u_control.axi_bready",
+  "u_control.axi_awlen", "u_control.axi_awsize", "u_control.axi_awburst", "u_control.axi_arlen",
+  "u_control.axi_arsize", "u_control.axi_arburst", "u_control.axi_rready", "u_control.axi_bready",
+  "u_control.axi_araddr[0]", "u_control.axi_araddr[1]", "u_control.axi_araddr[2]", "u_control.axi_araddr[3]",
+  "u_control.axi_araddr[4]", "u_control.axi_araddr[5]", "u_control.axi_awaddr[0]", "u_control.axi_awaddr[1]",
+  "u_control.axi_awaddr[2]", "u_control.axi_awaddr[3]", "u_control.axi_awaddr[4]", "u_control.axi_awaddr[5]",
+  "u_control.axi_wdata[96]", "u_control.axi_wdata[97]", "u_control.axi_wdata[98]", "u_control.axi_wdata[99]",
+  "u_control.axi_wdata[100]", "u_control.axi_wdata[101]", "u_control.axi_wdata[102]",
+  "u_control.axi_wdata[103]", "u_control.axi_wdata[104]", "u_control.axi_wdata[105]",
+  "u_control.axi_wdata[106]", "u_control.axi_wdata[107]", "u_control.axi_wdata[108]",
+  "u_control.axi_wdata[109]", "u_control.axi_wdata[110]", "u_control.axi_wdata[111]",
+  "u_control.axi_wdata[112]", "u_control.axi_wdata[113]", "u_control.axi_wdata[114]",
+  "u_control.axi_wdata[115]", "u_control.axi_wdata[116]", "u_control.axi_wdata[117]",
+  "u_control.axi_wdata[118]", "u_control.axi_wdata[119]", "u_control.axi_wdata[120]",
+  "u_control.axi_wdata[121]", "u_control.axi_wdata[122]", "u_control.axi_wdata[123]",
+  "u_control.axi_wdata[124]", "u_control.axi_wdata[125]", "u_control.axi_wdata[126]",
+  "u_control.axi_wdata[127]", "u_control.axi_wdata[224]", "u_control.axi_wdata[225]",
+  "u_control.axi_wdata[226]", "u_control.axi_wdata[227]", "u_control.axi_wdata[228]",
+  "u_control.axi_wdata[229]", "u_control.axi_wdata[230]", "u_control.axi_wdata[231]",
+  "u_control.axi_wdata[232]", "u_control.axi_wdata[233]", "u_control.axi_wdata[234]",
+  "u_control.axi_wdata[235]", "u_control.axi_wdata[236]", "u_control.axi_wdata[237]",
+  "u_control.axi_wdata[238]", "u_control.axi_wdata[239]", "u_control.axi_wdata[240]",
+  "u_control.axi_wdata[241]", "u_control.axi_wdata[242]", "u_control.axi_wdata[243]",
+  "u_control.axi_wdata[244]", "u_control.axi_wdata[245]", "u_control.axi_wdata[246]",
+  "u_control.axi_wdata[247]", "u_control.axi_wdata[248]", "u_control.axi_wdata[249]",
+  "u_control.axi_wdata[250]", "u_control.axi_wdata[251]", "u_control.axi_wdata[252]",
+  "u_control.axi_wdata[253]", "u_control.axi_wdata[254]", "u_control.axi_wdata[255]",
 ]
-reason = "AXI4 outputs that control ties to constants (burst length, size and type, the aligned address bits, the ready outputs and the write bits above the lanes); control's view gives them a constant function and no timing arc"
+reason = "AXI4 outputs that control ties to constants (burst length, size and type, address bits 5:0, the ready outputs and the write data bits above the lanes); control's view gives them a constant function and no timing arc"

@@ -18,14 +18,17 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# Hold the chains in shift. The flow leaves these free so that shift paths are timed and
-# repaired there, and only sign-off reads this file.
-set_case_analysis 1 [get_ports scan_en]
+# Hold test_mode at 1, as through a whole test. scan_en stays free below, so that both shift
+# and capture paths are timed and the switch between them is checked.
 set_case_analysis 1 [get_ports test_mode]
 
 # port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+
+# scan enable from the tester through the top's wiring
+set_input_delay {*}[at_mean_arrival clk] -max [expr {$shift_outside + $test_outside}] [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 
 # every other port at half the shift period
 set inputs [get_ports {rst_n por_n st_s* flag_s* cfg_req cfg_write cfg_addr* cfg_wdata* axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rlast axi_rdata* axi_rresp* scan_in*}]

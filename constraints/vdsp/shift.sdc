@@ -16,9 +16,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Hold the chains in shift and bypass the reset synchronizers. The flow leaves these free so
-# that shift paths are timed and repaired there, and only sign-off reads this file.
-set_case_analysis 1 [get_ports scan_en]
+# Hold test_mode at 1, as through a whole test, so the reset synchronizers are bypassed.
+# scan_en stays free below, so that both shift and capture paths are timed and the switch
+# between them is checked.
 set_case_analysis 1 [get_ports test_mode]
 
 # port drive and load
@@ -38,6 +38,11 @@ foreach {first last clock} {0 41 clk 42 42 ring_clk 43 43 pt_clk} {
   set_output_delay {*}[at_mean_arrival $clock] -max $shift_outside [get_ports $scan_outputs]
   set_output_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $scan_outputs]
 }
+
+# The tester moves scan_en in step with the shift clocks, which run at one period from one
+# edge, so it is timed from clk's reference into every domain's scan enables.
+set_input_delay {*}[at_mean_arrival clk] -max $shift_outside [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 
 # functional ports at half the shift period on their own clocks
 foreach {inputs outputs clock} {
@@ -61,8 +66,12 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # The ring slave hands requests to the core and answers back through synchronized handshakes
-# with held data. Bound both directions by one core period and drop their hold check.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# with held data. Bound both directions by one core period and drop their hold check. Towards
+# ring_clk the bound names every input of its registers but the scan enables, so that scan_en
+# keeps its single-period check against ring_clk, which shifts in step with clk.
+set ring_inputs [get_pins -of_objects [all_registers -clock ring_clk] \
+  -filter "direction == input && is_register_clock == 0 && lib_pin_name != SE"]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [concat $ring_inputs [get_ports ring_out_*]]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [concat $ring_inputs [get_ports ring_out_*]]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
