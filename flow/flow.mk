@@ -75,7 +75,7 @@ $(BUILD)/4_1_gplace.key: FORCE $(BUILD)/3_pdn.key | $(LOGS)
 $(BUILD)/4_2_stitch.key: FORCE $(BUILD)/4_1_gplace.key | $(LOGS)
 	@$(KEY) $@ $(BUILD)/4_1_gplace.key scripts/scan_stitch.py
 $(BUILD)/4_3_place.key: FORCE $(BUILD)/4_2_stitch.key | $(LOGS) $(BUILD)/reports
-	@$(KEY) $@ $(BUILD)/4_2_stitch.key flow/common/legalize.tcl flow/common/report.tcl \
+	@$(KEY) $@ $(BUILD)/4_2_stitch.key flow/common/legalize.tcl flow/common/report.tcl flow/common/netlist.tcl \
 	  $(SESSION) $(CONSTRAINTS)
 $(BUILD)/5_1_cts.key: FORCE $(BUILD)/4_3_place.key | $(LOGS) $(BUILD)/reports
 	@$(KEY) $@ $(BUILD)/4_3_place.key flow/common/cts.tcl flow/common/tree.tcl flow/common/leaves.tcl flow/common/report.tcl \

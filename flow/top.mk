@@ -96,7 +96,7 @@ $(TOP_BUILD)/4_1_gplace.key: FORCE $(TOP_BUILD)/3_pdn.key
 $(TOP_BUILD)/4_2_stitch.key: FORCE $(TOP_BUILD)/4_1_gplace.key
 	@$(KEY) $@ $(TOP_BUILD)/4_1_gplace.key scripts/top_scan.py
 $(TOP_BUILD)/4_3_place.key: FORCE $(TOP_BUILD)/4_2_stitch.key
-	@$(KEY) $@ $(TOP_BUILD)/4_2_stitch.key flow/vdsp/legalize.tcl flow/vdsp/buffers.tcl \
+	@$(KEY) $@ $(TOP_BUILD)/4_2_stitch.key flow/vdsp/legalize.tcl flow/vdsp/buffers.tcl flow/common/netlist.tcl \
 	  flow/common/report.tcl $(TOP_SESSION) $(TOP_CONSTRAINTS) $(TOP_LIBS)
 $(TOP_BUILD)/5_1_cts.key: FORCE $(TOP_BUILD)/4_3_place.key
 	@$(KEY) $@ $(TOP_BUILD)/4_3_place.key flow/vdsp/cts.tcl flow/vdsp/clocks.tcl flow/common/leaves.tcl \

@@ -27,6 +27,7 @@ check_supplies {VDD VSS}
 
 # write the database, its DEF for the GDS stream, and the netlist
 rename_clashing_nets
+check_output_nets
 save_stage 6_final
 write_def $out/6_final.def
 write_verilog -remove_cells [physical_only_masters] $out/6_final.v

@@ -27,3 +27,54 @@ proc rename_clashing_nets {} {
   }
   puts "netlist: $renamed nets renamed apart from instances of the same name"
 }
+
+# Synthesis merges equal outputs and ties constant outputs to one tie cell, so one net can
+# carry several output ports, which layout-versus-schematic reads as a short between the pins.
+# Move each further port onto a net of its own, driven by a buffer from the shared net and
+# placed at the port.
+proc own_output_nets {buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  if {$master eq "NULL"} {
+    error "own_output_nets: no master $buffer_master"
+  }
+  set moved 0
+  foreach net [$block getNets] {
+    set ports [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$net getBTerms]]
+    if {[llength $ports] < 2} continue
+    foreach bterm [lrange $ports 1 end] {
+      if {[$bterm getIoType] ne "OUTPUT"} {
+        error "own_output_nets: [$bterm getName] shares net [$net getName] and is no output"
+      }
+      set port [$bterm getName]
+      set base [string map {[ _ ] {}} $port]
+      set own_net [odb::dbNet_create $block "${base}_own"]
+      $bterm disconnect
+      $bterm connect $own_net
+      set buffer [odb::dbInst_create $block $master "${base}_own_buffer"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $own_net
+      set box [$bterm getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "netlist: $moved output ports moved onto nets of their own"
+  return $moved
+}
+
+# Fail on any net that still carries more than one port.
+proc check_output_nets {} {
+  set shared {}
+  foreach net [[ord::get_db_block] getNets] {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 1} {
+      lappend shared "[$net getName]: [lmap bterm $ports {$bterm getName}]"
+    }
+  }
+  if {[llength $shared]} {
+    error "check_output_nets: [llength $shared] nets carry several ports\n[join [lrange $shared 0 19] \n]"
+  }
+  puts "netlist: every net carries one port at most"
+}

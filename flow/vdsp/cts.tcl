@@ -86,6 +86,19 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   }
 }
 
+# Take the scan outputs' pipeline flops off the strip tap too. They stand in the strip's south
+# row under their partitions' scan pins, away from the top's other registers, and on the fifth
+# build the tree builder's leaves out to those at the strip's ends came 72 ps late at SS with
+# 119 ps of clock slew at TT. After the tree is built each group gets a leaf of its own.
+set pipe_pins {}
+foreach pin $own_sinks {
+  if {[string match scan_out_pipe_* [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend pipe_pins $pin
+    [sta::sta_to_db_pin $pin] disconnect
+  }
+}
+puts "cts: [llength $pipe_pins] scan output pipeline flops off the strip tap"
+
 # Each partition's pin gets a strong leaf buffer beside it, since the view of a partition
 # without its own tree puts the whole clock net's load on the pin. The slices on each side share
 # a branch buffer at the inner slice's pin, and the branches and control's leaf hang on the
@@ -213,6 +226,38 @@ foreach clock_pin $strip_gates {
   set stages [llength [delay_clock $clock_pin [list subtree_offset $gated clk] $tolerance $delay_buffer \
     [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]]]
   puts "cts: clock gate [get_full_name $gate] on the strip trunk, $stages delay stages"
+}
+
+# Group the pipeline flops along the row, no group wider than 30 um, and hang a leaf buffer
+# for each group on the net into the strip tap, delayed as the clock gates are.
+set pipe_order [lsort -real -index 0 [lmap pin $pipe_pins {list [lindex [cell_centre $pin] 0] $pin}]]
+set pipe_groups {}
+set group {}
+foreach entry $pipe_order {
+  lassign $entry x pin
+  if {[llength $group] && $x - [lindex $group 0 0] > 30.0} {
+    lappend pipe_groups $group
+    set group {}
+  }
+  lappend group $entry
+}
+if {[llength $group]} {
+  lappend pipe_groups $group
+}
+set count 0
+foreach group $pipe_groups {
+  set pins [lmap entry $group {lindex $entry 1}]
+  foreach pin $pins {
+    [sta::sta_to_db_pin $pin] connect $tap_net
+  }
+  set centre [lmap k {0 1} {expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [cell_centre $pin] $k}]] / [llength $pins]}}]
+  set leaf_pipe [clock_buffer [get_nets -of_objects $tap_input] $pins BUFx4_ASAP7_75t_L $centre clk_pipe_$count]
+  set pipe_net [get_nets -of_objects [get_pins -of_objects $leaf_pipe -filter "direction == output"]]
+  set stages [llength [delay_clock [get_pins -of_objects $leaf_pipe -filter "direction == input"] \
+    [list subtree_offset $pipe_net clk] $tolerance $delay_buffer $centre]]
+  puts [format "cts: %d pipeline flops on leaf clk_pipe_%d at x %.1f, %d delay stages" [llength $pins] $count \
+    [lindex $centre 0] $stages]
+  incr count
 }
 
 foreach pin $partition_pins {

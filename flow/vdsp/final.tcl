@@ -39,6 +39,7 @@ foreach net [$block getNets] {
     error "final: net [$net getName] is not the net of the port of its name"
   }
 }
+check_output_nets
 save_stage 6_final
 write_def $out/6_final.def
 write_verilog -remove_cells [physical_only_masters] $out/6_final.v

@@ -4,7 +4,11 @@ source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/common/report.tcl
 source flow/vdsp/checks.tcl
+source flow/common/netlist.tcl
 open_stage 4_2_stitch
+
+# give every output port a net of its own, before any timing
+own_output_nets BUFx2_ASAP7_75t_L
 read_constraints
 check_top_constraints
 estimate_parasitics -placement

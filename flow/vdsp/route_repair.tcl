@@ -82,11 +82,14 @@ foreach corner $stage_corners {
 # the partitions' branches, and legalize the new cells. The whole top is routed again below,
 # which moves wires: on the third build, repaired to the limits, 21 pins came out over the slew
 # limit and four rotate inputs 3.3 ps under hold at SS in sign-off. So slew and capacitance are
-# repaired to a fifth and a tenth under their limits, and hold to 8 ps.
+# repaired to a fifth and a tenth under their limits. Hold is repaired to 16 ps: a partition's
+# view gives its input hold checks the clock insertion as a fixed value, which the 5% on-chip
+# variation does not act on, and on the fifth build flat timing read hold 10.6 ps worse at FF
+# than the view on slice 2's rotate output into a slice's rotate input (-3.2 against +7.4 ps).
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 16
 set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 detailed_placement
 check_placement -verbose
