@@ -7,7 +7,7 @@ OWN_MODES := func shift
 OWN_JOBS ?= 2
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: own-checks own-signoff own-reset-x own-scan-shift own-flat own-targets own-views own-scan-in-proof
+.PHONY: own-checks own-signoff own-reset-x own-scan-shift own-flat own-targets own-top-drop own-views own-scan-in-proof
 
 # Inputs of the flat timing and the target checks:
 #   final   the final netlists and the SPEF that sign-off writes for each level (the default)
@@ -59,12 +59,23 @@ $(own_flat_runs): own-flat-%:
 	  --spef u_control=$(call own_spef,control,$(own_corner)) $(OWN_CLOCKS) \
 	  $(if $(filter func,$(own_mode)),--port-clocks $(OWN)/flat/$*/port_clocks.tsv) --out $(OWN)/flat/$*
 
+# The top's static drop with the bump mesh on M8 and M9, at the partitions' power that their
+# sign-off runs measured. Sign-off's own figure for the top uses the kit's resistances, which
+# leave the mesh out.
+own-top-drop: build/kit/copied
+	rm -f $(OWN)/top_drop/drop.tsv
+	power="$$(for level in lane_slice control; do \
+	  python3 -c 'import json, sys; print(sys.argv[1], json.load(open(sys.argv[2]))["figures"]["power_mw"])' \
+	    $$level build/signoff/$$level/report.json || exit 1; done)" && \
+	env LEVEL=vdsp DATABASE=$(call OWN_DATABASE,vdsp) SPEF=build/vdsp/6_final.spef PARTITION_MW="$$power" \
+	  OUT=$(OWN)/top_drop openroad -threads 4 -no_init -exit scripts/own/top_drop.tcl
+
 # utilization, outlines, channels, Vt mix, clock arrival across the levels and static drop
 own-targets:
 	$(OWN_PYTHON) scripts/own/targets.py --slice $(call OWN_DATABASE,lane_slice) \
 	  --control $(call OWN_DATABASE,control) --top $(call OWN_DATABASE,vdsp) \
 	  --port-clocks $(foreach corner,$(OWN_CORNERS),$(OWN)/flat/func-$(corner)/port_clocks.tsv) \
-	  --reports build/signoff
+	  --reports build/signoff --top-drop $(OWN)/top_drop/drop.tsv
 
 # The top's functional exception on scan_in, proven on one level's database alone: with the
 # exception reset, no setup path may start at scan_in. The flat timing proves it for the top.
@@ -87,7 +98,7 @@ own-views:
 
 # every check, each one run even when an earlier one fails
 own-checks:
-	@status=0; for check in own-reset-x own-scan-shift own-flat own-targets; do \
+	@status=0; for check in own-reset-x own-scan-shift own-flat own-top-drop own-targets; do \
 	  echo "== $$check"; $(OWN_MAKE) $$check || status=1; \
 	done; \
 	[ $$status = 0 ] && echo "own-checks: all passed" || { echo "own-checks: some failed"; exit 1; }
