@@ -7,3 +7,4 @@ include flow/flow.mk
 include checks.mk
 -include flow/top.mk
 include flow/own_checks.mk
+include eco/eco.mk

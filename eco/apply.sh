@@ -1,0 +1,54 @@
+#!/bin/sh
+# Patched copy for one ECO
+set -eu
+
+if [ $# -ne 2 ]; then
+  echo "usage: eco/apply.sh NAME DEST" >&2
+  exit 2
+fi
+name=$1
+dest=$2
+root=$(cd "$(dirname "$0")/.." && pwd)
+
+# The frozen sources stay as they are, so each ECO names the generator options of its own cases.
+case $name in
+  a) cases_options="--saturate" ;;
+  b) cases_options="--load-limit 3" ;;
+  *) echo "eco/apply.sh: no ECO named $name" >&2; exit 2 ;;
+esac
+patches=$(ls "$root/eco/$name"/*.patch 2>/dev/null || true)
+if [ -z "$patches" ]; then
+  echo "eco/apply.sh: no patch in eco/$name" >&2
+  exit 1
+fi
+
+# copy what the bench, the unit benches and synthesis read
+echo "eco $name: copying the frozen sources into $dest"
+rm -rf "$dest"
+mkdir -p "$dest"
+dest=$(cd "$dest" && pwd -P)
+for item in Makefile checks.mk design.json designs rtl tb tests model flow scripts constraints; do
+  cp -R "$root/$item" "$dest/"
+done
+find "$dest" -name __pycache__ -prune -exec rm -rf {} +
+
+# Apply the patches in name order. The ceiling keeps git from finding a repository above the
+# copy, where it would take the paths as that repository's and skip them.
+for patch in $patches; do
+  echo "eco $name: applying eco/$name/$(basename "$patch")"
+  if ! (cd "$dest" && GIT_CEILING_DIRECTORIES=$(dirname "$dest") git apply --verbose "$patch" 2>&1); then
+    echo "eco $name: eco/$name/$(basename "$patch") does not apply to the frozen sources" >&2
+    exit 1
+  fi
+done
+
+# write the generated cases with the patched generator and check them
+echo "eco $name: python3 -m model.gen_cases $cases_options"
+(cd "$dest" && python3 -m model.gen_cases $cases_options > "$dest/gen_cases.log")
+echo "eco $name: python3 -m model.selftest $cases_options"
+if ! (cd "$dest" && python3 -m model.selftest $cases_options > "$dest/selftest.log"); then
+  grep FAIL "$dest/selftest.log" >&2 || true
+  echo "eco $name: the generated cases fail the model self-check" >&2
+  exit 1
+fi
+echo "eco $name: patched copy ready in $dest"
