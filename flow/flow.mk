@@ -141,12 +141,12 @@ $(BUILD)/5_3_drt.odb: $(BUILD)/5_3_drt.key $(BUILD)/5_2_grt.odb
 # as long as each attempt names a new one.
 $(BUILD)/5_4_repair.odb: $(BUILD)/5_4_repair.key $(BUILD)/5_3_drt.odb
 	@rm -f $(BUILD)/5_4_stopped.txt
-	@$(RUN) $(LOGS)/5_4_repair.log -- $(OPENROAD) flow/common/route_repair.tcl || \
+	@$(RUN) $(LOGS)/5_4_repair.log -- $(OPENROAD) flow/common/route_repair.tcl || { \
 	for attempt in 1 2 3 4; do \
 	  stopped=$$(cat $(BUILD)/5_4_stopped.txt 2>/dev/null | wc -l); \
 	  [ $$stopped -ge $$attempt ] || exit 1; \
 	  $(RUN) $(LOGS)/5_4_retry_$$attempt.log -- $(OPENROAD) flow/common/route_retry.tcl && exit 0; \
-	done; exit 1
+	done; exit 1; }
 # the markers that the repair's route left against supply via stacks, with those stacks out. The
 # router's result depends on its thread count, so this stage keeps the four threads at which it
 # cleared the slice's markers, whatever the other stages take.
