@@ -25,6 +25,24 @@ check_placement -verbose
 global_connect
 check_supplies {VDD VSS}
 
+# A net keeps the name of the port that synthesis first gave it, even where the port has moved
+# onto a net of its own, and the netlist would join the two by that name. Rename such nets,
+# then fail on any that is left.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    $net rename "[string map {[ _ ] {}} [$net getName]]_shared"
+    puts "finish: net [$bterm getName] renamed apart from its port's net"
+  }
+}
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    error "finish: net [$net getName] is not the net of the port of its name"
+  }
+}
+
 # write the database, its DEF for the GDS stream, and the netlist
 rename_clashing_nets
 check_output_nets
