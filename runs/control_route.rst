@@ -1042,3 +1042,62 @@ stage, 34,470 cells. ``signoff run signoff/control.toml -j 8 --record`` on that 
    SIGNOFF PASS control: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Setup +10.57 ps at SS and hold +2.92 ps at FF over 24,446 endpoints, as run 16's.
+
+Run 17: a driver for every output port
+--------------------------------------
+
+The fifth top build's LVS found control's tied AXI4 fields (``axi_araddr[0]`` to ``[3]``, length,
+size and burst bits) and the load data bits above the lanes on shared nets. Synthesis maps
+constants with one tie cell, and ``remove_buffers`` joins equal outputs. The legalize stage now
+moves every further port of a shared net onto a net of its own: 231 ports here, 230 of them on a
+tie cell of their own at the port. A first try behind BUFx2 cells from the one tie net read
+4.3 ns of slew at 221 buffer inputs on the routed layout; a tie cell a port mends it. The final
+stage renames a net that keeps a moved port's name (``axi_arburst[1]`` and ``axi_rready`` here).
+The first try also met a fault of the repair's make rule: with no stopped pin, its first route
+succeeded and the rule still failed, since the retry loop's ``exit 1`` stood outside the
+alternative.
+
+.. list-table:: Run 17 (commit ``6cf4501`` scripts, 7 threads)
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Hold (ps)
+     - Cells
+   * - 4_3_place
+     - -25.0
+     - +0.5
+     - 29,866
+   * - 5_2_grt
+     - -20.5
+     - -2.4
+     - 34,319
+   * - 5_3_drt
+     - -68.9
+     - -5.2
+     - 34,319
+   * - 5_4_repair (one retry, no marker left)
+     - -45.9
+     - +2.7
+     - 34,500
+   * - 5_5_eco (203 SLVT swaps, 530 cells slowed for hold)
+     - +9.1 (+16.5 between registers)
+     - +3.2
+     - 34,500
+
+SLVT is 8.79% of cells, utilization 19.72%, skew 66.6 ps at SS and 51.7 ps at FF. The ECO stage
+left several load return registers at +3.2 to +3.9 ps of hold with no cell left to slow, under
+its 6 ps floor.
+
+``signoff run signoff/control.toml -j 3`` on that final layout, with ``scan_en`` now timed in
+the shift mode, had ended these checks at commit time::
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst ld_s3_data[2]$_DFFE_PP_/D 0.3211 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+
+Lock, design, size, structure, equivalence, placement, bench, rtl, coverage, crossings, LVS,
+grid, power, parasitics, slack, corners, clocks, constrained and sdc pass: setup +13.0 ps at SS
+and hold +3.2 ps at FF, in both modes. DRC, gate-level simulation and mutants had not ended.
+The one slew miss is 1.1 ps over, on a net whose driver has an SLVT flavour; the ECO stage
+swaps drivers only for setup, and does not yet take the flavour for a slew miss.

@@ -665,3 +665,97 @@ cells. ``signoff run signoff/lane_slice.toml -j 3 --record`` on that final layou
    SIGNOFF PASS lane_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Setup +17.05 ps at SS and hold +6.10 ps at FF over 18,396 endpoints, as the eighth pass's.
+
+Ninth pass: the shared read port and bank opcode mends, and a driver for every output
+-------------------------------------------------------------------------------------
+
+Two RTL changes after the freeze (a lower move that does nothing no longer names the shared
+vector read port's register, and a bank trigger accesses its bank only for op 0 and 1) and a
+flow change for the top's LVS called for a new pass from synthesis. The fifth top build's LVS
+had found output pins of the slice joined inside it: synthesis tied st_data[96] to st_data[127]
+to one TIELO cell. The legalize stage now moves every further port of a shared net onto a net
+of its own. Three attempts were needed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Driver of a moved port
+     - Result
+   * - 1
+     - BUFx2 from the shared net, inserted after the placement's parasitics were estimated
+     - EST-0104 (inconsistent parasitics state) in legalize: the move now comes first
+   * - 2
+     - BUFx2 from the shared net
+     - 76 buffer inputs over the slew limit after the detailed route (548 ps at SS), all on
+       the one tie net, which now spanned the slice's width
+   * - 3
+     - a TIELO of its own at the port (31 ports)
+     - routed; sign-off's structure check then found two tie cells on st_data[96], because
+       the shared net kept the name of the port that had moved, and the netlist joined the
+       two by name. The final stage now renames such a net (``st_data_96_shared``).
+
+A shell fault of the make rule came to light on the way: the repair's retry loop ended in
+``exit 1`` outside its alternative, so a repair whose first route succeeded failed and make
+deleted its database. Control met it first; the rule is mended.
+
+Stages of the third attempt (commit ``6cf4501`` scripts, 8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Hold (ps)
+     - Cells
+   * - 4_3_place
+     - -7.4
+     - -0.4
+     - 43,093
+   * - 5_2_grt
+     - -15.6
+     - -1.6
+     - 46,501
+   * - 5_3_drt
+     - -49.2
+     - -0.3
+     - 46,501
+   * - 5_4_repair (two retries, no marker left)
+     - -8.0
+     - +6.1
+     - 46,539
+   * - 5_5_eco (73 SLVT swaps)
+     - +2.8 (+15.8 between registers)
+     - +6.1
+     - 46,539
+   * - 6_final
+     - +3.1 (+15.8 between registers)
+     - +6.1
+     - 46,539
+
+The worst path of the flow's own constraints runs from ``scan_en`` at the core clock. SLVT is
+13.33% of cells, utilization 46.87%, skew 40.7 ps at SS and 29.1 ps at FF.
+
+The ECO stage began and ended with 59 pins over the 320 ps slew limit, every one on the
+``scan_en`` branch ``net13780`` in the register file: one BUFx24 at (95.96, 74.79) um drives 89
+scan enables within about 15 um, but the repair's second retry, which took the wires off 42 nets
+around ``u_regfile.registers[2][25]``, routed that net as a chain of 248 segments with 7.6 kohm
+in all, and its far pins see 358 ps of slew at SS behind 119 ps of wire delay. The repair's
+``repair_design`` ran on the extraction from before that retry, and the ECO stage swaps flavours
+only, so nothing mended it.
+
+Sign-off on the ninth pass
+--------------------------
+
+``signoff run signoff/lane_slice.toml -j 4`` on that final layout (commit ``6cf4501``), with
+``scan_en`` now timed in the shift mode::
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 54 pins over; worst u_regfile.registers[6][64]$_DFFE_PP_/SE 0.3638 ns (at most 0.32)
+           fail slew/func/FF: 40 pins over; worst u_regfile.registers[6][64]$_DFFE_PP_/SE 0.3919 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+
+Lock, design, size, structure, placement, grid, LVS, equivalence, parasitics, slack and
+corners pass, slack in both modes with ``scan_en`` timed at the shift clock. The slew misses
+are the ``scan_en`` branch above; the fix is a split of that branch on the routed database
+with a route of the touched nets, as a scripted stage, and it is not yet written.

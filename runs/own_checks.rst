@@ -567,3 +567,14 @@ is left, -3.2 ps at FF in the functional mode, from slice 2's rotate output regi
 the slice through its view, met this path at +7.4 ps. The fix is a larger hold margin at the
 top on the paths out of the partitions, or a closer balance at FF. The targets (``make
 own-targets``) have not been run, since they need the top's whole sign-off reports.
+
+The top's static drop with the mesh
+-----------------------------------
+
+Sign-off's ir check takes the kit's layer resistances, which give M8 and M9 none, so its figure
+for the top leaves out the bump mesh. ``make own-top-drop`` now runs
+``scripts/own/top_drop.tcl`` on the top's final database, with M8 and M9 at the extraction
+rules' resistance and each partition drawing the power that its sign-off run measured, and
+``own-targets`` adds its figure to each partition's sign-off drop along each rail. The target
+check was seen to fail on a missing estimate, on a row it cannot read and on a missing rail.
+Neither has run on a layout yet: the top is still to be built on the ninth pass and run 17.

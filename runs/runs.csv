@@ -112,3 +112,15 @@ vdsp_route,vdsp,4_3_place,174.1,0.0,-66.7,,0,1918.7,70.88,14727,2026-12-23,d4d7a
 vdsp_route,vdsp,5_2_grt,32.7,0.0,5.0,0,0,2006.1,70.94,15239,2026-12-23,d4d7a45
 vdsp_route,vdsp,5_4_repair,41.5,0.0,5.4,0,0,2029.3,70.95,15400,2026-12-23,d4d7a45
 vdsp_route,vdsp,6_final,41.5,0.0,7.4,,0,2029.3,70.95,15400,2026-12-23,d4d7a45
+lane_slice_route,lane_slice,4_3_place,-7.4,-266.5,-0.4,,,5495.6,44.76,43093,2026-12-24,6cf4501
+control_route,control,4_3_place,-25.0,-2405.3,0.5,,,4597.3,18.46,29866,2026-12-24,6cf4501
+lane_slice_route,lane_slice,5_2_grt,-15.6,-70.3,-1.6,0,,5886.0,46.84,46501,2026-12-24,6cf4501
+control_route,control,5_2_grt,-20.5,-23.2,-2.4,0,,5094.7,19.68,34319,2026-12-24,6cf4501
+lane_slice_route,lane_slice,5_3_drt,-49.2,-534.0,-0.3,,,5886.0,46.84,46501,2026-12-24,6cf4501
+control_route,control,5_3_drt,-68.9,-1556.5,-5.2,,,5094.7,19.68,34319,2026-12-24,6cf4501
+lane_slice_route,lane_slice,5_4_repair,-8.0,-25.2,6.1,0,,5890.0,46.87,46539,2026-12-24,6cf4501
+control_route,control,5_4_repair,-45.9,-542.7,2.7,0,,5111.8,19.72,34500,2026-12-24,6cf4501
+lane_slice_route,lane_slice,5_5_eco,2.8,0.0,6.1,,,5890.0,46.87,46539,2026-12-24,6cf4501
+control_route,control,5_5_eco,9.1,0.0,3.2,,,5111.8,19.72,34500,2026-12-24,6cf4501
+lane_slice_route,lane_slice,6_final,3.1,0.0,6.1,,,5890.0,46.87,46539,2026-12-24,6cf4501
+control_route,control,6_final,9.1,0.0,3.2,,,5111.8,19.72,34500,2026-12-24,6cf4501
