@@ -22,12 +22,13 @@ if [ -z "$patches" ]; then
   exit 1
 fi
 
-# copy what the bench, the unit benches and synthesis read
+# Copy what the bench, the unit benches and synthesis read. The Makefile includes eco/eco.mk, so
+# make synth in the copy needs it too.
 echo "eco $name: copying the frozen sources into $dest"
 rm -rf "$dest"
 mkdir -p "$dest"
 dest=$(cd "$dest" && pwd -P)
-for item in Makefile checks.mk design.json designs rtl tb tests model flow scripts constraints; do
+for item in Makefile checks.mk design.json designs rtl tb tests model flow scripts constraints eco; do
   cp -R "$root/$item" "$dest/"
 done
 find "$dest" -name __pycache__ -prune -exec rm -rf {} +

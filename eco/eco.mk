@@ -43,3 +43,54 @@ eco-frozen: eco-source
 	  fi; \
 	done; \
 	exit $$status
+
+# A layout ECO runs a script on the level's final database, which stays as the flow built it. The
+# start is not a prerequisite, so that no make run here rebuilds the level.
+ECO_LEVEL_b := control
+ECO_LEVEL := $(ECO_LEVEL_$(ECO))
+ECO_START ?= build/$(ECO_LEVEL)/6_final.odb
+ECO_OUT ?= build/$(ECO_LEVEL)_eco_$(ECO)
+
+# The router's result depends on its thread count, so the ECO keeps the two at which it was routed.
+ECO_THREADS ?= 2
+
+# The registers of the load count and the count that they give, for the net match. In the final
+# netlist flight_now[2] must stand on one net, whose loads outside flight's own next state move
+# to the new limit. After the ECO the new limit must stand on one net with only those loads, and
+# flight_now[2] may feed nothing else but flight's next state and the new limit.
+ECO_MATCH_b := --register 'flight0=u_load_count.flight[0]$$_SDFF_PP0_' \
+  --register 'flight1=u_load_count.flight[1]$$_SDFF_PP0_' \
+  --register 'flight2=u_load_count.flight[2]$$_SDFF_PP0_' \
+  --register 'pushed=u_load_count.pushed$$_SDFF_PP0_' \
+  --register 'delivered=u_load_count.delivered_before$$_SDFF_PP0_' \
+  --define 'now=(flight0 + 2 * flight1 + 4 * flight2 + pushed - delivered) & 7' \
+  --next-state flight0,flight1,flight2
+ECO_FIND_b := --find 'limit=now >> 2 & 1' --look 'low=now & 1' --look 'high=now >> 1 & 1' \
+  --look 'pair=now & 3 == 3' --absent 'new_limit=now >= 3' --loads limit=split
+ECO_RESULT_b := --find 'new_limit=now >= 3' --loads new_limit=use --find 'limit=now >> 2 & 1' \
+  --stop new_limit --loads limit=next
+
+.PHONY: eco-match eco-layout eco-result
+
+# find the nets that the ECO takes from, in the start's netlist
+eco-match: build/kit/copied
+	@test -n "$(ECO_LEVEL)" || { echo "eco $(ECO): no layout ECO of that name"; exit 1; }
+	@test -f $(ECO_START) || { echo "eco $(ECO): no start database $(ECO_START)"; exit 1; }
+	@test -f $(basename $(ECO_START)).v -a -f $(basename $(ECO_START)).spef || \
+	  { echo "eco $(ECO): the start needs its netlist and SPEF beside it"; exit 1; }
+	@mkdir -p $(ECO_OUT)
+	python3 scripts/eco_match.py $(basename $(ECO_START)).v --kit build/kit $(ECO_MATCH_$(ECO)) \
+	  $(ECO_FIND_$(ECO)) --tcl $(ECO_OUT)/match.tcl
+
+# the layout ECO, its GDS, and the match on its netlist
+eco-layout: eco-match
+	@LEVEL=$(ECO_LEVEL) ECO_START=$(ECO_START) ECO_OUT=$(ECO_OUT) ECO_MATCH=$(ECO_OUT)/match.tcl \
+	  $(RUN) $(ECO_OUT)/layout.log -- openroad -threads $(ECO_THREADS) -no_init -exit eco/$(ECO)/layout.tcl
+	@$(RUN) $(ECO_OUT)/gds.log -- $(PYTHON_EXE) flow/common/gds.py --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--cells $(gds)) \
+	  --allow-empty 'fakeram_.*' --top $(ECO_LEVEL) $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.gds
+	@$(MAKE) --no-print-directory eco-result
+
+# the new limit in the ECO's netlist
+eco-result: build/kit/copied
+	python3 scripts/eco_match.py $(ECO_OUT)/6_final.v --kit build/kit $(ECO_MATCH_$(ECO)) $(ECO_RESULT_$(ECO))

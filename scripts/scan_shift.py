@@ -11,6 +11,8 @@ import sys
 import time
 from pathlib import Path
 
+from netlist_text import instance_pins, tokens
+
 LIB_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 LIB_VTS = ("LVT", "SLVT", "RVT")
 MACRO_MODELS = ("tests/models/fakeram_256x64.v", "tests/models/fakeram_256x128.v")
@@ -84,15 +86,6 @@ write_verilog {netlist}
         raise Failure(f"openroad wrote no {netlist}")
 
 
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
-
-
-def tokens(text):
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-    text = re.sub(r"//[^\n]*", " ", text)
-    return TOKEN.findall(text)
-
-
 class Module:
     def __init__(self, name):
         self.name = name
@@ -151,24 +144,8 @@ def parse_netlist(path):
             module.aliases += zip(left, right)
         else:
             words = statement()
-            cell, name = words[0], words[1]
-            pins = {}
-            k = 3
-            while k < len(words) - 1:
-                if words[k] == ",":
-                    k += 1
-                    continue
-                if words[k] != ".":
-                    raise Failure(f"{path}: instance {name} has a connection by order")
-                pin = words[k + 1]
-                depth = 0
-                start = k + 2
-                for end in range(start, len(words)):
-                    depth += {"(": 1, ")": -1}.get(words[end], 0)
-                    if depth == 0:
-                        break
-                pins[pin] = expression_bits(module, words[start + 1:end])
-                k = end + 1
+            cell, name, pins = instance_pins(words, lambda bits: expression_bits(module, bits),
+                                             lambda message: Failure(f"{path}: {message}"))
             module.instances.append((cell, name, pins))
     return modules
 
