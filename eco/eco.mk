@@ -4,9 +4,9 @@ ECO ?= a
 ECO_BUILD := build/eco_$(ECO)
 ECO_SOURCE := $(ECO_BUILD)/source
 
-# bench runs that each ECO adds, and the unit bench that covers its change
+# bench runs that each ECO adds or extends, and the unit bench that covers its change
 ECO_RUNS_a := saturate
-ECO_RUNS_b := load_limit
+ECO_RUNS_b := gload
 ECO_UNIT_a := cd $(ECO_SOURCE) && python3 tests/unit/lane_slice/run_fma.py --count 20000 --saturate
 ECO_UNIT_b := sh $(ECO_SOURCE)/tests/unit/control/run.sh
 

@@ -2,7 +2,7 @@ Tests of the three-load limit
 
 The testbench and the control unit bench hold the master to three reads in
 flight, and the unit bench's overflow test expects the fourth load to wait for
-data before the fifth overflows. The new case load_limit, run as load_limit,
+data before the fifth overflows. The new case load_limit, run within gload,
 withholds read data so that the fourth of four loads must wait at issue. The
 case folders under tests/cases are not in this patch: eco/apply.sh writes them
 in the patched copy with
@@ -12,32 +12,12 @@ in the patched copy with
 and checks them with python3 -m model.selftest --load-limit 3. Of the frozen
 cases only gload changes, to keep at most two loads unread at each load.
 
-diff --git a/design.json b/design.json
-index e6f6d53..6c22366 100644
---- a/design.json
-+++ b/design.json
-@@ -64,6 +64,7 @@
-       "+test=isa",
-       "+test=rotate",
-       "+test=gload",
-+      "+test=load_limit",
-       "+test=spad",
-       "+test=cross",
-       "+test=core_reset",
-diff --git a/designs/control.json b/designs/control.json
-index 518c8a5..84c5ae7 100644
---- a/designs/control.json
-+++ b/designs/control.json
-@@ -44,6 +44,7 @@
-       "+test=isa",
-       "+test=rotate",
-       "+test=gload",
-+      "+test=load_limit",
-       "+test=spad",
-       "+test=cross",
-       "+test=core_reset",
+The testbench reads its cases from CASE_FOLDER, by default tests/cases/. Sign-off
+runs the bench from the project's root, so the ECO's design description sets it
+to the copy's case folder.
+
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 09cb4bc..014de5e 100644
+index 231d96f..3ceeb99 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -1408,6 +1408,32 @@ def load_unread():
@@ -124,10 +104,18 @@ index 09cb4bc..014de5e 100644
      return 0
  
 diff --git a/tb/vdsp_tb.sv b/tb/vdsp_tb.sv
-index 8afc6b8..9845f3d 100644
+index 8afc6b8..5d78210 100644
 --- a/tb/vdsp_tb.sv
 +++ b/tb/vdsp_tb.sv
-@@ -3,7 +3,8 @@
+@@ -1,9 +1,16 @@
+ // Sibillini-VDSP top-level testbench
+ 
++// Sign-off runs the bench from the project's root, not from the patched copy, so its design
++// description names the copy's case folder here.
++`ifndef CASE_FOLDER
++`define CASE_FOLDER "tests/cases/"
++`endif
++
  module vdsp_tb;
    import vdsp_tb_pkg::*;
  
@@ -137,7 +125,24 @@ index 8afc6b8..9845f3d 100644
    localparam int LANES_EXPECTED = vdsp_pkg::ALL_LANES;
    localparam int POWER_ON_RESET_CYCLES = 8;
    localparam int CORE_RESET_CYCLES = 16;
-@@ -900,6 +901,40 @@ module vdsp_tb;
+@@ -523,7 +530,7 @@ module vdsp_tb;
+ 
+   task automatic read_case(input string name);
+     string folder;
+-    folder = {"tests/cases/", name, "/"};
++    folder = {`CASE_FOLDER, name, "/"};
+     foreach (params[index])
+       params[index] = 'x;
+     foreach (program_words[index])
+@@ -820,6 +827,7 @@ module vdsp_tb;
+     test_gload_order();
+     test_load_buffer();
+     test_load_unread();
++    test_load_limit();
+   endtask
+ 
+   // Each load's data comes 40 cycles after its address, and a write that reaches the port in that time is done first.
+@@ -900,6 +908,40 @@ module vdsp_tb;
        fail($sformatf("%0d loads issued, expected 10", u_checker.reads_issued - reads_before));
    endtask
  
@@ -178,14 +183,6 @@ index 8afc6b8..9845f3d 100644
    // Run a case whose loops read the sweep lines, then check from the port that every window met stalls of exactly one
    // and two cycles. The gap between the reads of lines i and i + 1 of a window is the loop's length, plus the stall of
    // iteration i, whose read waited i cycles more than that of line 0.
-@@ -1728,6 +1763,7 @@ module vdsp_tb;
-         test_stall_sweep("rotate_stall");
-       end
-       "gload": test_gload();
-+      "load_limit": test_load_limit();
-       "spad": begin
-         settings = random_memory(25, 45, 75);
-         test_plain("spad", 2);
 diff --git a/tests/unit/control/control_tb.sv b/tests/unit/control/control_tb.sv
 index e2fe134..e1e9111 100644
 --- a/tests/unit/control/control_tb.sv
