@@ -33,6 +33,10 @@ for item in Makefile checks.mk design.json designs rtl tb tests model flow scrip
 done
 find "$dest" -name __pycache__ -prune -exec rm -rf {} +
 
+# Link the copy's build folder to one beside it, so that its synthesis outlives a new copy.
+mkdir -p "$dest/../build"
+ln -s ../build "$dest/build"
+
 # Apply the patches in name order. The ceiling keeps git from finding a repository above the
 # copy, where it would take the paths as that repository's and skip them.
 for patch in $patches; do

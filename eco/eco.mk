@@ -17,9 +17,11 @@ ECO_FROZEN_RTL := $(CURDIR)/rtl/vdsp_pkg.sv $(foreach folder,lib lane_slice cont
 
 .PHONY: eco-source eco-bench eco-unit eco-frozen
 
-# copy the sources, apply eco/$(ECO)/*.patch and write the cases
+# Copy the sources, apply eco/$(ECO)/*.patch and write the cases. An ECO with a layout also gets a
+# design description that names the copy's files from the project's root, for its sign-off.
 eco-source:
 	sh eco/apply.sh $(ECO) $(ECO_SOURCE)
+	$(if $(ECO_LEVEL),python3 eco/design.py $(ECO_SOURCE) designs/$(ECO_LEVEL).json $(ECO_DESIGN))
 
 # every bench run of the patched design.json on the patched RTL
 eco-bench: eco-source
@@ -50,9 +52,10 @@ ECO_LEVEL_b := control
 ECO_LEVEL := $(ECO_LEVEL_$(ECO))
 ECO_START ?= build/$(ECO_LEVEL)/6_final.odb
 ECO_OUT ?= build/$(ECO_LEVEL)_eco_$(ECO)
+ECO_DESIGN := $(ECO_BUILD)/$(ECO_LEVEL).json
 
 # The router's result depends on its thread count, so the ECO keeps the two at which it was routed.
-ECO_THREADS ?= 2
+ECO_THREADS := 2
 
 # The registers of the load count and the count that they give, for the net match. In the final
 # netlist flight_now[2] must stand on one net, whose loads outside flight's own next state move
@@ -82,15 +85,51 @@ eco-match: build/kit/copied
 	python3 scripts/eco_match.py $(basename $(ECO_START)).v --kit build/kit $(ECO_MATCH_$(ECO)) \
 	  $(ECO_FIND_$(ECO)) --tcl $(ECO_OUT)/match.tcl
 
-# the layout ECO, its GDS, and the match on its netlist
-eco-layout: eco-match
+# The layout reruns when the start's database, netlist or SPEF, or a script that it reads, changes
+# content. The start is read as a file here, not made.
+ECO_LAYOUT_INPUTS = $(ECO_START) $(basename $(ECO_START)).v $(basename $(ECO_START)).spef eco/eco.mk \
+  eco/$(ECO)/layout.tcl scripts/eco_match.py scripts/netlist_text.py flow/common/kit.tcl flow/common/open.tcl \
+  flow/common/checks.tcl flow/common/report.tcl flow/common/extract.tcl flow/common/netlist.tcl \
+  flow/common/routing.tcl flow/common/reroute.tcl flow/common/gds.py flow/$(ECO_LEVEL)/setup.tcl \
+  flow/$(ECO_LEVEL)/route.tcl constraints/budgets.tcl constraints/$(ECO_LEVEL)/func.sdc /opt/signoff/sdc.tcl
+$(ECO_OUT)/layout.key: FORCE
+	@test -n "$(ECO_LEVEL)" || { echo "eco $(ECO): no layout ECO of that name"; exit 1; }
+	@test -f $(ECO_START) || { echo "eco $(ECO): no start database $(ECO_START)"; exit 1; }
+	@mkdir -p $(ECO_OUT)
+	@$(KEY) $@ $(ECO_LAYOUT_INPUTS)
+
+# the layout ECO and its GDS
+$(ECO_OUT)/6_final.gds: $(ECO_OUT)/layout.key build/kit/copied
+	@$(MAKE) --no-print-directory eco-match
 	@LEVEL=$(ECO_LEVEL) ECO_START=$(ECO_START) ECO_OUT=$(ECO_OUT) ECO_MATCH=$(ECO_OUT)/match.tcl \
 	  $(RUN) $(ECO_OUT)/layout.log -- openroad -threads $(ECO_THREADS) -no_init -exit eco/$(ECO)/layout.tcl
 	@$(RUN) $(ECO_OUT)/gds.log -- $(PYTHON_EXE) flow/common/gds.py --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--cells $(gds)) \
-	  --allow-empty 'fakeram_.*' --top $(ECO_LEVEL) $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.gds
+	  --allow-empty 'fakeram_.*' --top $(ECO_LEVEL) $(ECO_OUT)/6_final.def $@
+
+# the layout, and the match on its netlist
+eco-layout: $(ECO_OUT)/6_final.gds
 	@$(MAKE) --no-print-directory eco-result
 
 # the new limit in the ECO's netlist
 eco-result: build/kit/copied
 	python3 scripts/eco_match.py $(ECO_OUT)/6_final.v --kit build/kit $(ECO_MATCH_$(ECO)) $(ECO_RESULT_$(ECO))
+
+# The patched copy is synthesized in its own folder, as the level's flow does it. Its build
+# folder lies beside the copy, so that a new copy keeps the synthesis.
+ECO_SYNTH := $(ECO_BUILD)/build/$(ECO_LEVEL)/1_synth.v
+ECO_SIGNOFF := build/signoff/$(ECO_LEVEL)_eco_$(ECO)
+
+.PHONY: eco-synth eco-signoff
+
+# synthesis of the patched RTL, which the layout is proved equal to
+eco-synth: eco-source
+	@test -n "$(ECO_LEVEL)" || { echo "eco $(ECO): no layout ECO of that name"; exit 1; }
+	$(MAKE) -C $(ECO_SOURCE) --no-print-directory LEVEL=$(ECO_LEVEL) synth
+	@test -f $(ECO_SYNTH) || { echo "eco $(ECO): no netlist $(ECO_SYNTH)"; exit 1; }
+
+# Sign-off of the ECO's layout against its own configuration. It reads the copy, so no other
+# target of this ECO may run beside it: eco-source starts each copy afresh.
+eco-signoff: eco-synth $(ECO_OUT)/6_final.gds
+	@mkdir -p build/signoff
+	signoff run signoff/$(ECO_LEVEL)_eco_$(ECO).toml -j 3 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
