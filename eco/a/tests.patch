@@ -3,8 +3,11 @@ Tests of the saturating multiply-add
 The generator gains --saturate, which gives every case the results of the
 saturating last stage, and the case fma_saturate, which the testbench runs as
 saturate. The model self-check and the multiply-add unit bench take the same
-option. The case folders under tests/cases are not in this patch: eco/apply.sh
-writes them in the patched copy with
+option. The unit bench also runs chains that overflow one accumulator and
+then take most of 65504 off it again, so that a wrong value forwarded or
+stored at the saturation shows in the last result. The case folders under
+tests/cases are not in this patch: eco/apply.sh writes them in the patched
+copy with
 
     python3 -m model.gen_cases --saturate
 
@@ -37,7 +40,7 @@ index 6e89951..3d32802 100644
        "+test=gload",
        "+test=spad",
 diff --git a/model/README.rst b/model/README.rst
-index 511201b..2504dc8 100644
+index 4a85c6d..2d496ce 100644
 --- a/model/README.rst
 +++ b/model/README.rst
 @@ -44,7 +44,9 @@ package.
@@ -52,7 +55,7 @@ index 511201b..2504dc8 100644
  From other Python code, ``fp16.fma_op(op, a, b, t, accumulators)`` returns the
  result and the new accumulators of one lane, and ``valu_op``, ``vcmp_op`` and
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 09cb4bc..0b180d4 100644
+index 231d96f..3ff6bfb 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -1923,6 +1923,57 @@ def fma_rounding_case():
@@ -287,10 +290,54 @@ index 8afc6b8..b91b90a 100644
          settings = random_memory(20, 45, 70);
          test_plain("rotate", 2);
 diff --git a/tests/unit/lane_slice/run_fma.py b/tests/unit/lane_slice/run_fma.py
-index 95df14a..ff5dd82 100644
+index 95df14a..d4a1e74 100644
 --- a/tests/unit/lane_slice/run_fma.py
 +++ b/tests/unit/lane_slice/run_fma.py
-@@ -170,14 +170,14 @@ def is_tie(total):
+@@ -138,6 +138,43 @@ def make_program(generator, count):
+     return program
+ 
+ 
++# Products that overflow an accumulator: exactly 2^17 and 2^18, which leave the adder none of
++# their bits, one far beyond, 2^17 less a little, 65504 from two factors, and 16, which takes
++# 65504 half a unit up so that it rounds past 65504.
++OVERFLOWS = [(0x7800, 0x4400), (0x7800, 0x4800), (0x7BFF, 0x7BFF), (0x7BFF, 0x4000),
++             (0x5BFF, 0x5C00), (0x4C00, 0x3C00)]
++
++# Accumulator values that the overflow meets: small ones of either sign, 65504 itself and
++# values just below it.
++STARTS = [0x3C00, 0xBC00, 0x0001, 0x8000, 0x7BFF, 0xFBFF, 0x7BFE, 0x7800, 0xF800, 0x5BFF]
++
++# Factors whose product takes 65504 back towards zero, exactly or nearly.
++CANCELS = [(0x7BFF, 0x3C00), (0x7BFF, 0x3BFF), (0x7BFF, 0x3C01), (0x5BFF, 0x5C00),
++           (0x7800, 0x3FFF), (0x4C00, 0x3C00)]
++
++
++def saturation_chains(generator, count):
++    """Chains of operations on one accumulator through a saturation and back.
++
++    Each chain loads an accumulator, overflows it with a product of either sign and then
++    takes most of 65504 back off, so that any wrong bit of the value forwarded or stored at
++    the saturation shows in the last result.
++    """
++    program = []
++    for _ in range(count):
++        index = generator.randrange(4)
++        start = generator.choice(STARTS) ^ (generator.getrandbits(1) << 15)
++        program.append((opcode("macz", index), start, 0, ONE))
++        a, t = generator.choice(OVERFLOWS)
++        kind = generator.choice(["mac", "msc"])
++        program.append((opcode(kind, index), a ^ (generator.getrandbits(1) << 15), 0, t))
++        for _ in range(generator.randint(1, 3)):
++            a, t = generator.choice(CANCELS)
++            kind = generator.choice(["mac", "msc"])
++            program.append((opcode(kind, index), a ^ (generator.getrandbits(1) << 15), 0, t))
++    return program
++
++
+ def exact_sum(op, a, b, t, accumulator):
+     """Exact value before rounding, or None when an operand is not finite."""
+     kind = op >> 2
+@@ -170,14 +207,14 @@ def is_tie(total):
      return steps.denominator == 2
  
  
@@ -307,7 +354,7 @@ index 95df14a..ff5dd82 100644
          if total is not None and total != 0 and abs(total) < Fraction(1, 1 << 10) \
                  and not fp16.is_zero(a) and not fp16.is_zero(t):
              counts["small"] += 1
-@@ -187,12 +187,14 @@ def expected_results(program):
+@@ -187,12 +224,14 @@ def expected_results(program):
  
  
  def result_classes(results):
@@ -323,7 +370,7 @@ index 95df14a..ff5dd82 100644
          elif fp16.is_zero(h):
              classes["-0" if h & 0x8000 else "+0"] += 1
          elif h & 0x7C00 == 0:
-@@ -234,6 +236,8 @@ def main():
+@@ -234,6 +273,8 @@ def main():
      parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
      parser.add_argument("--count", type=int, default=100000, help="triggers of every operation")
      parser.add_argument("--seed", type=int, default=1)
@@ -332,9 +379,11 @@ index 95df14a..ff5dd82 100644
      parser.add_argument("--break", dest="break_one", action="store_true",
                          help="corrupt one expected value to show that the check fails")
      args = parser.parse_args()
-@@ -242,7 +246,7 @@ def main():
+@@ -241,8 +282,9 @@ def main():
+     generator = random.Random(args.seed)
      print(f"generating {args.count} triggers of each of {', '.join(KINDS)}")
      program = make_program(generator, args.count)
++    program += saturation_chains(generator, args.count // 10)
      print(f"computing {len(program)} reference results")
 -    results = expected_results(program)
 +    results = expected_results(program, args.saturate)
