@@ -2,13 +2,15 @@
 
 import argparse
 import ast
+import random
 import re
 import sys
 from pathlib import Path
 
 from netlist_text import instance_pins, tokens
 
-STATES = 5
+STATES = 16
+RANDOM_PATTERNS = 4096
 KIT_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 KIT_VTS = ("LVT", "SLVT", "RVT")
 
@@ -329,7 +331,8 @@ def plain(word):
 
 
 def database_name(name):
-    # The database escapes the brackets of a name that Verilog writes as an escaped identifier.
+    # The database escapes the brackets of a name that Verilog writes as an escaped identifier,
+    # instance or net.
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
@@ -444,9 +447,10 @@ class Design:
             outputs[self.netlist.find(bits[0])] = (pin, function.evaluate(values, ones))
         return outputs
 
-    def simulate(self, registers):
-        # Give every net whose support lies within the registers its truth table.
-        count = len(registers)
+    def simulate(self, registers, nets=(), inverted=()):
+        # Give every net whose support lies within the registers and the cut nets its truth table.
+        # An inverted cut net takes the complement of its variable.
+        count = len(registers) + len(nets)
         ones = (1 << (1 << count)) - 1
         known = {}
         for constant, value in (("1'b0", 0), ("1'b1", ones)):
@@ -465,6 +469,10 @@ class Design:
             for net, (pin, table) in self.register_outputs(instance, variable, ones).items():
                 known[net] = table
                 sources[label] = (instance, pin, net, table == ones & ~variable)
+        for index, (label, net) in enumerate(nets, len(registers)):
+            known[net] = sum(1 << m for m in range(1 << count) if (m >> index) & 1)
+            if net in inverted:
+                known[net] = ones & ~known[net]
         work = list(known)
         done = set()
         while work:
@@ -539,6 +547,106 @@ class Design:
             moved.append(("port", self.ports[net]))
         return kept, moved, mixed
 
+    def driver_cell(self, net):
+        # Return the combinational cell that drives a net, or None at a register, port or constant.
+        drivers = self.drivers.get(net, [])
+        if len(drivers) != 1:
+            return None
+        name = drivers[0][0]
+        if not self.combinational(self.cells[self.netlist.instances[name][0]]):
+            return None
+        return name
+
+    def input_nets(self, name):
+        cell_name, pins = self.netlist.instances[name]
+        cell = self.cells[cell_name]
+        return [self.netlist.find(bits[0]) for pin, bits in pins.items() if bits and cell.directions[pin] != "output"]
+
+    def evaluate_cut(self, net, cuts, ones, memo):
+        # Return a net's table with the cut nets as variables.
+        if net in cuts:
+            return cuts[net]
+        if net in memo:
+            return memo[net]
+        name = self.driver_cell(net)
+        if name is None:
+            raise Failure(f"net {net} lies outside the cut")
+        cell_name, pins = self.netlist.instances[name]
+        nets = {pin: self.netlist.find(bits[0]) for pin, bits in pins.items() if bits}
+        pin = next(p for p, n in nets.items() if n == net and self.cells[cell_name].directions[p] == "output")
+        function = self.functions[(cell_name, pin)]
+        values = {p: self.evaluate_cut(nets[p], cuts, ones, memo) for p in function.inputs}
+        memo[net] = function.evaluate(values, ones)
+        return memo[net]
+
+    def taken(self, target, select, depth):
+        # Return the nets, each with whether it is inverted, that target equals while select is set
+        # and ignores while select is clear: the input of a multiplexer, however synthesis built it.
+        # The search looks up to depth cells back from target and takes the nets there as free
+        # variables, over all their values where the tables hold them and else over random ones.
+        for limit in range(1, depth + 1):
+            inner = set()
+            frontier = set()
+            level = {target}
+            for step in range(limit + 1):
+                following = set()
+                for net in level:
+                    if net == select or net in inner:
+                        continue
+                    name = self.driver_cell(net)
+                    if name is None or step == limit:
+                        frontier.add(net)
+                        continue
+                    inner.add(net)
+                    following.update(self.input_nets(name))
+                level = following - inner
+            frontier -= inner
+            frontier.discard(select)
+            found = []
+            exhaustive = len(frontier) + 2 <= STATES
+            for candidate in sorted((inner | frontier) - {target}):
+                variables = [select, candidate] + sorted(frontier - {candidate})
+                if exhaustive:
+                    size = 1 << len(variables)
+                    tables = [sum(1 << m for m in range(size) if (m >> index) & 1) for index in range(len(variables))]
+                else:
+                    size = RANDOM_PATTERNS
+                    generator = random.Random(len(variables))
+                    tables = [generator.getrandbits(size) for _ in variables]
+                ones = (1 << size) - 1
+                cuts = dict(zip(variables, tables))
+                chosen = cuts[select]
+                value = cuts[candidate]
+                table = self.evaluate_cut(target, cuts, ones, {})
+                cuts[candidate] = ones & ~value
+                flipped = self.evaluate_cut(target, cuts, ones, {})
+                if (table ^ flipped) & ~chosen & ones:
+                    continue
+                if table & chosen == value & chosen:
+                    found.append((candidate, False))
+                elif table & chosen == ~value & chosen & ones:
+                    found.append((candidate, True))
+            if found:
+                return found, limit, exhaustive
+        return [], depth, True
+
+    def depends_on(self, net, other):
+        # Whether other lies in the combinational fan-in of net.
+        seen = {net}
+        work = [net]
+        while work:
+            current = work.pop()
+            if current == other:
+                return True
+            name = self.driver_cell(current)
+            if name is None:
+                continue
+            for following in self.input_nets(name):
+                if following not in seen:
+                    seen.add(following)
+                    work.append(following)
+        return False
+
 
 # ---- report ----
 
@@ -546,13 +654,15 @@ def tcl_list(items):
     return "{" + " ".join("{" + " ".join("{" + part + "}" for part in item) + "}" for item in items) + "}"
 
 
-def main():
+def parse_options():
     parser = argparse.ArgumentParser(description="Find the nets of a netlist that compute given functions of a few registers.")
     parser.add_argument("netlist")
     parser.add_argument("--kit", help="folder of the kit's run-time Liberty copies, read at one corner")
     parser.add_argument("--corner", default="TT")
     parser.add_argument("--liberty", action="append", default=[], help="further Liberty files")
     parser.add_argument("--register", action="append", required=True, metavar="NAME=INSTANCE")
+    parser.add_argument("--net", action="append", default=[], metavar="NAME=NET",
+                        help="a net that counts as a variable, as a register's output does")
     parser.add_argument("--define", action="append", default=[], metavar="NAME=EXPRESSION")
     parser.add_argument("--find", action="append", default=[], metavar="NAME=EXPRESSION",
                         help="exactly one net must match")
@@ -560,6 +670,10 @@ def main():
                         help="at most one net may match")
     parser.add_argument("--absent", action="append", default=[], metavar="NAME=EXPRESSION",
                         help="no net may match")
+    parser.add_argument("--taken", action="append", default=[], metavar="NAME=TARGET@SELECT",
+                        help="find the net that TARGET (a register's D pin or a net) takes while the found net"
+                        " SELECT is set and ignores while it is clear")
+    parser.add_argument("--depth", type=int, default=3, help="cells that --taken looks back")
     parser.add_argument("--loads", action="append", default=[], metavar="NAME=split|next|use",
                         help="part the loads of a found net by whether they reach only the next-state pins, and"
                         " require some of the others (split), or that all (next) or none (use) reach only them")
@@ -567,54 +681,92 @@ def main():
                         help="registers whose D pins take the next state")
     parser.add_argument("--stop", action="append", default=[], metavar="NAME",
                         help="a found net that counts as a next-state pin when loads are parted")
+    parser.add_argument("--next", action="append", default=[], metavar="NAME=EXPRESSION",
+                        help="the D pin of register NAME (a label, or an instance that need not be a variable) must"
+                        " compute EXPRESSION, in which found nets count as variables")
+    parser.add_argument("--each", action="append", default=[], metavar="KEY=VALUE,...",
+                        help="repeat the match for each value, with {KEY} replaced in every other option; several"
+                        " keys take their values in step, and the Tcl names take the first key's value")
     parser.add_argument("--tcl", help="write the results as Tcl variables")
-    options = parser.parse_args()
+    return parser.parse_args()
 
-    registers = []
-    for item in options.register:
-        label, _, instance = item.partition("=")
-        if not instance:
-            raise Failure(f"--register {item}: give NAME=INSTANCE")
-        registers.append((label, instance))
-    if len(registers) > STATES:
-        raise Failure(f"{len(registers)} registers given; the tables hold {STATES}")
-    labels = [label for label, _ in registers]
 
-    # read the netlist and the Liberty of its cells
-    say(f"reading {options.netlist}")
-    netlist = Netlist(options.netlist)
-    say(f"{len(netlist.instances)} instances")
+def pairs(items, option):
+    result = []
+    for item in items:
+        name, _, value = item.partition("=")
+        if not name or not value:
+            raise Failure(f"--{option} {item}: give NAME=VALUE")
+        result.append((name, value))
+    return result
+
+
+def value_sets(each):
+    # Return one replacement table for each round of the match.
+    keys = []
+    columns = []
+    for key, values in pairs(each, "each"):
+        keys.append(key)
+        columns.append(values.split(","))
+    if not keys:
+        return [{}]
+    if len({len(column) for column in columns}) != 1:
+        raise Failure("--each: every key needs the same number of values")
+    return [dict(zip(keys, row)) for row in zip(*columns)]
+
+
+def substitute(items, values):
+    result = []
+    for item in items:
+        for key, value in values.items():
+            item = item.replace("{" + key + "}", value)
+        result.append(item)
+    return result
+
+
+def match(design, options, values):
+    # One round of the match: return its Tcl lines.
+    netlist = design.netlist
+    # Results of a round go under the value of the first key.
+    first = next(iter(values.items()), None)
+    prefix = f"{first[1]}," if first else ""
+    say_prefix = f"{first[0]} {first[1]}: " if first else ""
+    option = {name: substitute(getattr(options, name), values)
+              for name in ("register", "net", "define", "find", "look", "absent", "taken", "loads", "stop", "next")}
+    registers = pairs(option["register"], "register")
     for label, instance in registers:
         if instance not in netlist.instances:
             raise Failure(f"no instance {instance} in {options.netlist}")
-    used = {cell for cell, _ in netlist.instances.values()}
-    cells = read_liberty(kit_libraries(options.kit, options.corner) + options.liberty, used)
-    design = Design(netlist, cells)
-    say(f"{len(design.functions)} cell functions parsed")
+    nets = []
+    for label, name in pairs(option["net"], "net"):
+        net = netlist.find(name)
+        if not design.drivers.get(net):
+            raise Failure(f"--net {label}: no driven net {name}")
+        nets.append((label, net))
+    if len(registers) + len(nets) > STATES:
+        raise Failure(f"{len(registers) + len(nets)} variables given; the tables hold {STATES}")
+    labels = [label for label, _ in registers + nets]
 
     # compile the target functions
     definitions = []
     names = set(labels)
-    for item in options.define:
-        name, _, text = item.partition("=")
+    for name, text in pairs(option["define"], "define"):
         definitions.append((name, compile_expression(text, names)))
         names.add(name)
     targets = []
     for kind in ("find", "look", "absent"):
-        for item in getattr(options, kind):
-            name, _, text = item.partition("=")
-            if not text:
-                raise Failure(f"--{kind} {item}: give NAME=EXPRESSION")
+        for name, text in pairs(option[kind], kind):
             targets.append((kind, name, text, truth_table(compile_expression(text, names), definitions, labels)))
 
     # simulate and match
-    known, sources = design.simulate(registers)
-    say(f"{len(known)} nets depend on the {len(registers)} registers alone")
+    known, sources = design.simulate(registers, nets)
+    say(f"{say_prefix}{len(known)} nets depend on the {len(labels)} variables alone")
     found = {}
+    inversions = {}
     errors = []
     for kind, name, text, table in targets:
         matches = sorted(net for net, value in known.items() if value == table and design.drivers.get(net))
-        say(f"{name} = {text}: {len(matches)} net(s) {' '.join(matches)}")
+        say(f"{say_prefix}{name} = {text}: {len(matches)} net(s) {' '.join(matches)}")
         if kind == "find" and len(matches) != 1:
             errors.append(f"{name}: {len(matches)} nets match, exactly one must")
         elif kind == "look" and len(matches) > 1:
@@ -623,31 +775,61 @@ def main():
             errors.append(f"{name}: {len(matches)} nets match, none may")
         found[name] = matches[0] if len(matches) == 1 else ""
     if errors:
-        raise Failure("; ".join(errors))
+        raise Failure(say_prefix + "; ".join(errors))
+
+    # Find the multiplexer inputs. Of several nets in a chain of buffers the earliest is taken, and
+    # it must not depend on the select, so that it holds its value whatever the select is.
+    for name, text in pairs(option["taken"], "taken"):
+        target, _, select = text.partition("@")
+        if not found.get(select):
+            raise Failure(f"--taken {name}: no net was found for {select}")
+        if target in dict(registers):
+            pins = netlist.instances[dict(registers)[target]][1]
+            if "D" not in pins:
+                raise Failure(f"--taken {name}: register {target} has no D pin")
+            target_net = netlist.find(pins["D"][0])
+        else:
+            target_net = netlist.find(target)
+            if not design.drivers.get(target_net):
+                raise Failure(f"--taken {name}: no driven net {target}")
+        candidates, limit, exhaustive = design.taken(target_net, found[select], options.depth)
+        candidate_nets = [net for net, _ in candidates]
+        candidates = [(net, inverted) for net, inverted in candidates
+                      if not any(other != net and design.depends_on(net, other) for other in candidate_nets)]
+        say(f"{say_prefix}{name} = {target_net} while {found[select]}: {len(candidates)} net(s) "
+            + " ".join(f"{'~' if inverted else ''}{net}" for net, inverted in candidates) + f" within {limit} cells"
+            + ("" if exhaustive else f", over {RANDOM_PATTERNS} random values of the cut"))
+        if len(candidates) != 1:
+            raise Failure(f"{say_prefix}{name}: {len(candidates)} nets are taken by {target_net} while {select} is"
+                          " set, exactly one must be")
+        net, inverted = candidates[0]
+        if design.depends_on(net, found[select]):
+            raise Failure(f"{say_prefix}{name}: {net} depends on {select}")
+        found[name] = net
+        inversions[name] = inverted
 
     # part the loads of the split nets
     next_state = set()
-    for label in filter(None, options.next_state.split(",")):
+    for label in filter(None, substitute([options.next_state], values)[0].split(",")):
         if label not in dict(registers):
             raise Failure(f"--next-state names {label}, which is no register")
         next_state.add((dict(registers)[label], "D"))
     parts = {}
-    for item in options.loads:
-        name, _, rule = item.partition("=")
+    for name, rule in pairs(option["loads"], "loads"):
         if rule not in ("split", "next", "use"):
-            raise Failure(f"--loads {item}: give NAME=split, NAME=next or NAME=use")
+            raise Failure(f"--loads {name}={rule}: give NAME=split, NAME=next or NAME=use")
         if not found.get(name):
             raise Failure(f"--loads {name}: no net was found for it")
         stops = set()
-        for stop in options.stop:
+        for stop in option["stop"]:
             if not found.get(stop):
                 raise Failure(f"--stop {stop}: no net was found for it")
             stops.add(found[stop])
         kept, moved, mixed = design.split_loads(found[name], next_state, stops)
         for load, pin in kept:
-            say(f"{name}: {load}/{pin} reaches only next-state pins{' or stop nets' if stops else ''}")
+            say(f"{say_prefix}{name}: {load}/{pin} reaches only next-state pins{' or stop nets' if stops else ''}")
         for load, pin in moved:
-            say(f"{name}: {load}/{pin} is another use")
+            say(f"{say_prefix}{name}: {load}/{pin} is another use")
         if mixed:
             raise Failure(f"{name}: {len(mixed)} loads reach next-state pins and other pins, so none can move alone: "
                           + "; ".join(f"{load}/{pin} also reaches {reached}" for load, pin, reached in mixed))
@@ -662,13 +844,61 @@ def main():
                           " next-state pins, and none may")
         parts[name] = (kept, moved)
 
+    # Check the next state of registers, with the found nets that the expressions name as further variables.
+    checks = pairs(option["next"], "next")
+    if checks:
+        named = set()
+        for _, text in checks:
+            named |= {node.id for node in ast.walk(ast.parse(text, mode="eval")) if isinstance(node, ast.Name)}
+        extra = [(name, found[name]) for name in sorted(named) if found.get(name) and name not in labels]
+        check_labels = labels + [name for name, _ in extra]
+        if len(check_labels) > STATES:
+            raise Failure(f"--next: {len(check_labels)} variables; the tables hold {STATES}")
+        known, _ = design.simulate(registers, nets + extra, {found[name] for name, _ in extra if inversions.get(name)})
+        failed = []
+        for label, text in checks:
+            instance = dict(registers).get(label, label)
+            if instance not in netlist.instances or "D" not in netlist.instances[instance][1]:
+                raise Failure(f"--next {label}: no register of that label or instance name")
+            net = netlist.find(netlist.instances[instance][1]["D"][0])
+            table = truth_table(compile_expression(text, names | {n for n, _ in extra}), definitions, check_labels)
+            if known.get(net) == table:
+                say(f"{say_prefix}{label}: D on {net} is {text}")
+            else:
+                say(f"{say_prefix}{label}: D on {net} is not {text}")
+                failed.append(label)
+        if failed:
+            raise Failure(f"{say_prefix}{len(failed)} registers take another next state: {' '.join(failed)}")
+
+    lines = [f"set eco_net({prefix}{name}) {{{database_name(net)}}}" for name, net in found.items()]
+    lines += [f"set eco_inverted({prefix}{name}) {int(inverted)}" for name, inverted in inversions.items()]
+    for label, (instance, pin, net, inverted) in sources.items():
+        lines.append(f"set eco_register({prefix}{label}) {{{{{database_name(instance)}}} {pin} {{{database_name(net)}}}"
+                     f" {int(inverted)}}}")
+    for name, (kept, moved) in parts.items():
+        lines.append(f"set eco_kept({prefix}{name}) {tcl_list((database_name(i), p) for i, p in kept)}")
+        lines.append(f"set eco_moved({prefix}{name}) {tcl_list((database_name(i), p) for i, p in moved)}")
+    return lines
+
+
+def main():
+    options = parse_options()
+    rounds = value_sets(options.each)
+
+    # read the netlist and the Liberty of its cells
+    say(f"reading {options.netlist}")
+    netlist = Netlist(options.netlist)
+    say(f"{len(netlist.instances)} instances")
+    used = {cell for cell, _ in netlist.instances.values()}
+    cells = read_liberty(kit_libraries(options.kit, options.corner) + options.liberty, used)
+    design = Design(netlist, cells)
+    say(f"{len(design.functions)} cell functions parsed")
+
+    lines = []
+    for values in rounds:
+        lines += match(design, options, values)
+
     if options.tcl:
-        lines = [f"set eco_net({name}) {{{net}}}" for name, net in found.items()]
-        for label, (instance, pin, net, inverted) in sources.items():
-            lines.append(f"set eco_register({label}) {{{{{database_name(instance)}}} {pin} {{{net}}} {int(inverted)}}}")
-        for name, (kept, moved) in parts.items():
-            lines.append(f"set eco_kept({name}) {tcl_list((database_name(i), p) for i, p in kept)}")
-            lines.append(f"set eco_moved({name}) {tcl_list((database_name(i), p) for i, p in moved)}")
         Path(options.tcl).write_text("\n".join(lines) + "\n")
         say(f"wrote {options.tcl}")
     say("done")
