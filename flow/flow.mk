@@ -18,7 +18,7 @@ RTL_vdsp := $(RTL_lane_slice) $(sort $(wildcard rtl/control/*.sv)) $(sort $(wild
 SESSION := flow/common/kit.tcl flow/common/open.tcl flow/common/checks.tcl flow/$(LEVEL)/setup.tcl
 CONSTRAINTS := constraints/budgets.tcl constraints/$(LEVEL)/func.sdc /opt/signoff/sdc.tcl
 
-.PHONY: synth floorplan pdn gplace place cts groute droute repair clear eco final route ci-place check-floorplan \
+.PHONY: synth floorplan pdn gplace place cts groute droute repair clear slew eco final route ci-place check-floorplan \
   layout-png clean-level FORCE
 .DELETE_ON_ERROR:
 FORCE:
@@ -32,6 +32,7 @@ groute: $(BUILD)/5_2_grt.odb
 droute: $(BUILD)/5_3_drt.odb
 repair: $(BUILD)/5_4_repair.odb
 clear: $(BUILD)/5_4_clear.odb
+slew: $(BUILD)/5_4_slew.odb
 eco: $(BUILD)/5_5_eco.odb
 final: $(BUILD)/6_final.odb
 route: $(BUILD)/6_final.gds
@@ -96,8 +97,12 @@ $(BUILD)/5_4_clear.key: FORCE $(BUILD)/5_4_repair.key | $(LOGS) $(BUILD)/reports
 	@$(KEY) $@ $(BUILD)/5_4_repair.key flow/common/clear.tcl flow/common/reroute.tcl flow/common/extract.tcl \
 	  flow/common/routing.tcl flow/common/tree.tcl flow/common/report.tcl flow/$(LEVEL)/clock.tcl \
 	  flow/$(LEVEL)/route.tcl $(SESSION) $(CONSTRAINTS)
-$(BUILD)/5_5_eco.key: FORCE $(BUILD)/5_4_clear.key | $(LOGS) $(BUILD)/reports
-	@$(KEY) $@ $(BUILD)/5_4_clear.key flow/common/eco.tcl flow/common/reroute.tcl flow/common/routing.tcl \
+$(BUILD)/5_4_slew.key: FORCE $(BUILD)/5_4_clear.key | $(LOGS) $(BUILD)/reports
+	@$(KEY) $@ $(BUILD)/5_4_clear.key flow/common/slew.tcl flow/common/flavours.tcl flow/common/reroute.tcl \
+	  flow/common/extract.tcl flow/common/routing.tcl flow/common/tree.tcl flow/common/report.tcl \
+	  flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl $(SESSION) $(CONSTRAINTS)
+$(BUILD)/5_5_eco.key: FORCE $(BUILD)/5_4_slew.key | $(LOGS) $(BUILD)/reports
+	@$(KEY) $@ $(BUILD)/5_4_slew.key flow/common/eco.tcl flow/common/flavours.tcl flow/common/reroute.tcl flow/common/routing.tcl \
 	  flow/common/tree.tcl flow/common/report.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl \
 	  $(SESSION) $(CONSTRAINTS)
 $(BUILD)/6_final.key: FORCE $(BUILD)/5_5_eco.key | $(LOGS) $(BUILD)/reports
@@ -153,8 +158,19 @@ $(BUILD)/5_4_repair.odb: $(BUILD)/5_4_repair.key $(BUILD)/5_3_drt.odb
 CLEAR_THREADS ?= 4
 $(BUILD)/5_4_clear.odb: $(BUILD)/5_4_clear.key $(BUILD)/5_4_repair.odb
 	@$(RUN) $(LOGS)/5_4_clear.log -- openroad -threads $(CLEAR_THREADS) -no_init -exit flow/common/clear.tcl
+# Slew misses on the extracted wires: driver swaps, then buffers on split nets, routed again.
+# A route that stops on a pin without an access point is tried again in a new session, as the
+# repair's is.
+$(BUILD)/5_4_slew.odb: $(BUILD)/5_4_slew.key $(BUILD)/5_4_clear.odb
+	@rm -f $(BUILD)/5_4_slew_stopped.txt
+	@$(RUN) $(LOGS)/5_4_slew.log -- $(OPENROAD) flow/common/slew.tcl || { \
+	for attempt in 1 2 3 4; do \
+	  stopped=$$(cat $(BUILD)/5_4_slew_stopped.txt 2>/dev/null | wc -l); \
+	  [ $$stopped -ge $$attempt ] || exit 1; \
+	  SLEW_RETRY=$$attempt $(RUN) $(LOGS)/5_4_slew_retry_$$attempt.log -- $(OPENROAD) flow/common/slew.tcl && exit 0; \
+	done; exit 1; }
 # the last setup fixes by threshold swaps on the routed wires, which need no router
-$(BUILD)/5_5_eco.odb: $(BUILD)/5_5_eco.key $(BUILD)/5_4_clear.odb
+$(BUILD)/5_5_eco.odb: $(BUILD)/5_5_eco.key $(BUILD)/5_4_slew.odb
 	@$(RUN) $(LOGS)/5_5_eco.log -- $(OPENROAD) flow/common/eco.tcl
 $(BUILD)/6_final.odb: $(BUILD)/6_final.key $(BUILD)/5_5_eco.odb
 	@$(RUN) $(LOGS)/6_final.log -- $(OPENROAD) flow/common/finish.tcl

@@ -10,9 +10,10 @@ source flow/common/report.tcl
 source flow/common/tree.tcl
 source flow/common/routing.tcl
 source flow/common/reroute.tcl
+source flow/common/flavours.tcl
 source flow/$level/clock.tcl
 source flow/$level/route.tcl
-open_stage 5_4_clear
+open_stage 5_4_slew
 
 # The constraints place the port budgets at the register whose clock arrival lies nearest the
 # mean, measured when they are read, so the extraction comes first. Read before it, as the stages
@@ -20,7 +21,7 @@ open_stage 5_4_clear
 # register sat 9.2 ps later than sign-off's, and on the slice's seventh pass an input that the
 # flow met read -6.4 ps in sign-off.
 foreach corner $stage_corners {
-  read_spef -corner $corner $out/5_4_clear.spef
+  read_spef -corner $corner $out/5_4_slew.spef
 }
 set ::clock_tree_built 1
 read_constraints
@@ -38,30 +39,6 @@ proc wired_nets {} {
     }
   }
   return $wired
-}
-
-# Return the SLVT master of a cell's LVT or RVT master, or "" where there is none.
-proc slvt_master {master_name} {
-  if {![regsub {_(L|R)$} $master_name {_SL} name]} {
-    return ""
-  }
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} {
-    return ""
-  }
-  return $master
-}
-
-# Return the next slower flavour of a cell's master (SLVT to LVT, LVT to RVT), or "".
-proc slower_master {master_name} {
-  if {[regsub {_SL$} $master_name {_L} name] == 0 && [regsub {_L$} $master_name {_R} name] == 0} {
-    return ""
-  }
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} {
-    return ""
-  }
-  return $master
 }
 
 # Return the worst setup (max) or hold (min) path at a corner whose endpoint is not in the
@@ -227,7 +204,7 @@ if {$wired_after != $wired_before} {
 }
 puts "eco: $swapped cells swapped to SLVT, $slowed to a slower flavour"
 save_stage 5_5_eco
-file copy -force $out/5_4_clear.spef $out/5_5_eco.spef
+file copy -force $out/5_4_slew.spef $out/5_5_eco.spef
 
 set figures [dict merge [timing_figures 5_5_eco] [block_figures] [clock_figures clk]]
 dict set figures vt_swaps $swapped
