@@ -757,5 +757,97 @@ Sign-off on the ninth pass
 
 Lock, design, size, structure, placement, grid, LVS, equivalence, parasitics, slack and
 corners pass, slack in both modes with ``scan_en`` timed at the shift clock. The slew misses
-are the ``scan_en`` branch above; the fix is a split of that branch on the routed database
-with a route of the touched nets, as a scripted stage, and it is not yet written.
+are the ``scan_en`` branch above.
+
+Tenth pass: slew stage on the routed wires
+------------------------------------------
+
+A stage between the clear stage and the ECO stage (``5_4_slew``, ``flow/common/slew.tcl``,
+commit ``82889d3``) judges slew on the extraction, 20 ps inside the 320 ps limit. A net near the
+limit first takes its driver's SLVT flavour, and a net still near it is split under one BUFx4f
+for each group of up to 16 loads, grouped by place. The new buffers are legalized with every
+other cell locked, and the changed nets, their row neighbours' nets and the nets of the standard
+cells around every cell on a changed net are routed again. The first stages of the ninth pass
+stand as they were.
+
+An experiment with ``repair_design`` on the extraction, before the stage was written, inserted
+53 buffers in 30 nets and left 40 pins over the limit: its estimate of the branch is a Steiner
+tree, not the routed chain. Three tries of the stage failed before the one kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Result
+     - Change that followed
+   * - 1
+     - DRT-1231 on ``u_regfile.registers[6][90]/SE``, a moved scan enable pin
+     - the wires off around every cell on a changed net, and a retry in a new session
+   * - 2
+     - routed clean; 66 pins over the limit behind the two buffers that split the tie net
+       ``st_data[96]`` (64 memory write-data pins), which a tie cell had driven with no slew
+     - no split or swap of a tie-driven net; memories keep their nets
+   * - 3
+     - routed clean; ``st_data[100]``, the constant output port on that tie net, at 450 ps
+     - ports left out of the stage's list: the design-wide limit that sets the margin reaches
+       ports, which neither the kit's limits nor sign-off judge
+
+The kept try (25.6 minutes at 8 threads; the stage's second round, added for control, does not
+run here, and the stage run again with it in place gave the same netlist and DEF byte for
+byte)::
+
+   slew: 59 pins over 320.0 ps, 147 within 20.0 ps of it
+   slew: 12 drivers swapped to SLVT, 78 pins still within the margin
+   slew: net13780 split, 89 loads
+   slew: _35422_ split, 8 loads
+   slew: net13796 split, 55 loads
+   slew: 11 buffers on 3 nets, wires taken off 14 changed nets and 76 neighbours' nets
+   slew: wires taken off 1918 nets around 166 cells on changed nets
+   slew: no pin over 320.0 ps at SS or FF
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final layout
+     - Ninth pass
+     - Tenth pass
+   * - Setup between registers at SS (ps)
+     - +15.8
+     - +15.8
+   * - Hold at FF (ps)
+     - +6.1
+     - +6.0
+   * - Pins over the slew limit, flow's extraction
+     - 59
+     - 0
+   * - Route markers
+     - 0
+     - 0
+   * - Cells
+     - 46,539
+     - 46,550
+   * - SLVT share of cells
+     - 13.33%
+     - 13.44%
+   * - Clock skew at SS / FF (ps)
+     - 40.7 / 29.1
+     - 41.0 / 29.2
+
+The ECO stage then took 13 setup paths and 116 SLVT swaps and slowed no cell. Utilization
+stays 46.87%. Fill, GDS and the views followed.
+
+Sign-off on the tenth pass
+--------------------------
+
+``signoff run signoff/lane_slice.toml -j 4 --record`` on that final layout (scripts of commit
+``82889d3``)::
+
+   SIGNOFF FAIL lane_slice (not signed off): 26 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row lane_slice:electrical: remove the row
+
+Every slew, capacitance and fanout item passed, and the only failure was the pending row of the
+ninth pass's slew misses, which is now removed. Setup is +15.8 ps at SS and hold +6.0 ps at FF
+in both modes, and the drop 0.19% (1.34 mV) at 27.8 mW. DRC, LVS, routing, gate-level
+simulation, coverage and mutants passed. No run without that row has
+been made yet.

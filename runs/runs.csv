@@ -124,3 +124,6 @@ lane_slice_route,lane_slice,5_5_eco,2.8,0.0,6.1,,,5890.0,46.87,46539,2026-12-24,
 control_route,control,5_5_eco,9.1,0.0,3.2,,,5111.8,19.72,34500,2026-12-24,6cf4501
 lane_slice_route,lane_slice,6_final,3.1,0.0,6.1,,,5890.0,46.87,46539,2026-12-24,6cf4501
 control_route,control,6_final,9.1,0.0,3.2,,,5111.8,19.72,34500,2026-12-24,6cf4501
+lane_slice_route,lane_slice,5_4_slew,-8.9,-82.9,6.0,,0,5891.3,46.87,46550,2026-12-24,82889d3
+lane_slice_route,lane_slice,5_5_eco,2.8,0.0,6.0,,0,5891.3,46.87,46550,2026-12-24,82889d3
+lane_slice_route,lane_slice,6_final,3.0,0.0,6.0,,0,5891.3,46.87,46550,2026-12-24,82889d3

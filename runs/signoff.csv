@@ -17,15 +17,15 @@ control,wire_length_um,566613
 lane_slice,bench_fma_per_cycle,24
 lane_slice,bench_lanes,24
 lane_slice,bench_load_bits_per_cycle,432
-lane_slice,cell_area_um2,5898.6
-lane_slice,core_area_um2,18563.8
-lane_slice,die_area_um2,19159.9
+lane_slice,cell_area_um2,5891.3
+lane_slice,core_area_um2,18685.1
+lane_slice,die_area_um2,19283
 lane_slice,excepted_endpoints,0
-lane_slice,exceptions,4
-lane_slice,hold_slack_ns,0.006095
+lane_slice,exceptions,3
+lane_slice,hold_slack_ns,0.00604
 lane_slice,period_ns,1.176
-lane_slice,power_mw,27.9408
-lane_slice,setup_slack_ns,0.01705
-lane_slice,synth_cells,42622
-lane_slice,timed_endpoints,18396
-lane_slice,wire_length_um,288952
+lane_slice,power_mw,27.7804
+lane_slice,setup_slack_ns,0.015774
+lane_slice,synth_cells,43022
+lane_slice,timed_endpoints,22773
+lane_slice,wire_length_um,289395

@@ -187,24 +187,21 @@ proc load_groups {loads size} {
   return $result
 }
 
-if {!$retry} {
-  set misses_at_limit [llength [slew_miss_pins]]
-  set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
-  set near [slew_miss_pins]
-  puts "slew: $misses_at_limit pins over $slew_limit ps, [llength $near] within $slew_margin ps of it"
-
-  # A swap outside the global router's incremental mode crashes in the router's net callback.
-  foreach {layer adjustment} $route_adjustments {
+# Enter the global router's incremental mode, and keep the cells and pins to compare with. A
+# swap outside that mode crashes in the router's net callback.
+proc start_round {} {
+  foreach {layer adjustment} $::route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
-  set block [ord::get_db_block]
-  set cells_before [placed_cells]
-  set pins_before [net_pins]
+  set ::cells_before [placed_cells]
+  set ::pins_before [net_pins]
+}
 
-  # first the drivers' SLVT flavour
-  set swapped 0
-  foreach net [pin_nets $near] {
+# Give each net's driver its SLVT flavour, then split the nets that are still near the limit,
+# or every net with split_all. Tie nets carry no transition and stay as they are.
+proc mend_nets {pins split_all} {
+  foreach net [pin_nets $pins] {
     set driver [net_driver $net]
     if {$driver eq "" || [string match TIE* [[$driver getMaster] getName]]} {
       continue
@@ -212,16 +209,16 @@ if {!$retry} {
     set master [slvt_master [[$driver getMaster] getName]]
     if {$master ne ""} {
       $driver swapMaster $master
-      incr swapped
+      incr ::swapped
     }
   }
-  set near [slew_miss_pins]
-  puts "slew: $swapped drivers swapped to SLVT, [llength $near] pins still within the margin"
+  if {!$split_all} {
+    set pins [slew_miss_pins]
+    puts "slew: $::swapped drivers swapped to SLVT, [llength $pins] pins still within the margin"
+  }
 
-  # then a buffer for each group of loads on the nets still near the limit
-  set split 0
-  set added 0
-  foreach net [pin_nets $near] {
+  # a buffer for each group of loads
+  foreach net [pin_nets $pins] {
     set driver [net_driver $net]
     if {$driver ne "" && [string match TIE* [[$driver getMaster] getName]]} {
       continue
@@ -232,7 +229,7 @@ if {!$retry} {
         lappend loads $iterm
       }
     }
-    foreach group [load_groups $loads $group_loads] {
+    foreach group [load_groups $loads $::group_loads] {
       set xs {}
       set ys {}
       foreach iterm $group {
@@ -250,61 +247,83 @@ if {!$retry} {
         }
         set centre [list [expr {([lindex $centre 0] + [lindex $drive 0]) / 2.0}] [expr {([lindex $centre 1] + [lindex $drive 1]) / 2.0}]]
       }
-      set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-      insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell $split_cell \
-        -location $centre -buffer_name slew_buffer_$added -net_name slew_net_$added
-      incr added
+      set load_pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+      insert_buffer -net [get_nets [$net getName]] -load_pins $load_pins -buffer_cell $::split_cell \
+        -location $centre -buffer_name slew_buffer_$::added -net_name slew_net_$::added
+      incr ::added
+      incr ::round_added
     }
-    incr split
+    incr ::split
     puts "slew: [$net getName] split, [llength $loads] loads"
   }
+}
 
-  set rerouted 0
-  set overflow 0
-  set markers 0
-  if {$added == 0} {
+# Legalize the new buffers alone and take the wires off the changed nets, their row neighbours'
+# nets and the nets of the standard cells around every cell on a changed net, which the slice's
+# first try needed: it stopped on a moved scan enable pin without an access point (DRT-1231).
+# Then route globally, and keep the database before the detailed route for a retry.
+proc prepare_route {} {
+  set block [ord::get_db_block]
+  set locked [lock_unchanged $::cells_before]
+  detailed_placement
+  unlock_cells $locked
+  check_placement -verbose
+  global_connect
+  check_supplies {VDD VSS}
+  set neighbours [unroute_neighbours $::cells_before]
+  set rerouted [unroute_touched $::pins_before]
+  puts "slew: $::round_added buffers on $::split nets, wires taken off $rerouted changed nets and $neighbours neighbours' nets"
+  set around 0
+  set changed_cells {}
+  dict for {name terms} [net_pins] {
+    if {[dict exists $::pins_before $name] && [dict get $::pins_before $name] eq $terms} {
+      continue
+    }
+    foreach iterm [[$block findNet $name] getITerms] {
+      dict set changed_cells [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+  dict for {name inst} $changed_cells {
+    incr around [unroute_cells_around $inst]
+  }
+  puts "slew: wires taken off $around nets around [dict size $changed_cells] cells on changed nets"
+  set overflow [route_overflow -end_incremental -congestion_report_file $::out/reports/5_4_slew_congestion.rpt]
+  if {$overflow > 0} {
+    error "slew: $overflow overflow, see $::out/reports/5_4_slew_congestion.rpt"
+  }
+  write_db $::out/5_4_slew_unrouted.odb
+}
+
+# Keep the counts for a retry session.
+proc write_counts {} {
+  set file [open $::out/5_4_slew_counts.tcl w]
+  puts $file [list array set slew_counts [list misses $::misses_at_limit swapped $::swapped \
+    added $::added round $::round]]
+  close $file
+}
+
+# The first round takes every net within the margin.
+if {!$retry} {
+  set misses_at_limit [llength [slew_miss_pins]]
+  set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
+  set near [slew_miss_pins]
+  puts "slew: $misses_at_limit pins over $slew_limit ps, [llength $near] within $slew_margin ps of it"
+  set swapped 0
+  set added 0
+  set split 0
+  set round_added 0
+  set round 1
+  start_round
+  mend_nets $near 0
+  set routing [expr {$added > 0}]
+  if {$routing} {
+    prepare_route
+  } else {
     puts "slew: no net split, no wire changed"
     save_stage 5_4_slew
     file copy -force $out/5_4_clear.spef $out/5_4_slew.spef
-  } else {
-    set locked [lock_unchanged $cells_before]
-    detailed_placement
-    unlock_cells $locked
-    check_placement -verbose
-    global_connect
-    check_supplies {VDD VSS}
-    set neighbours [unroute_neighbours $cells_before]
-    set rerouted [unroute_touched $pins_before]
-    puts "slew: $added buffers on $split nets, wires taken off $rerouted changed nets and $neighbours neighbours' nets"
-
-    # Take the wires off around every cell on a changed net too. The slice's first try stopped on
-    # a moved scan enable pin without an access point (DRT-1231), which the neighbours' old wires
-    # had taken.
-    set around 0
-    set changed_cells {}
-    dict for {name terms} [net_pins] {
-      if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
-        continue
-      }
-      foreach iterm [[$block findNet $name] getITerms] {
-        dict set changed_cells [[$iterm getInst] getName] [$iterm getInst]
-      }
-    }
-    dict for {name inst} $changed_cells {
-      incr around [unroute_cells_around $inst]
-    }
-    puts "slew: wires taken off $around nets around [dict size $changed_cells] cells on changed nets"
-    set overflow [route_overflow -end_incremental -congestion_report_file $out/reports/5_4_slew_congestion.rpt]
-    if {$overflow > 0} {
-      error "slew: $overflow overflow, see $out/reports/5_4_slew_congestion.rpt"
-    }
-
-    # Keep the database before the detailed route for a retry in a new session.
-    write_db $out/5_4_slew_unrouted.odb
   }
-  set file [open $out/5_4_slew_counts.tcl w]
-  puts $file [list array set slew_counts [list misses $misses_at_limit swapped $swapped added $added]]
-  close $file
+  write_counts
 } else {
   # take the wires off around each cell where an earlier try stopped
   set block [ord::get_db_block]
@@ -317,51 +336,73 @@ if {!$retry} {
     puts "slew: wires taken off [unroute_cells_around $inst] nets around $name"
   }
   close $file
+  source $out/5_4_slew_counts.tcl
+  set misses_at_limit $slew_counts(misses)
+  set swapped $slew_counts(swapped)
+  set added $slew_counts(added)
+  set round $slew_counts(round)
+  set routing 1
 }
-source $out/5_4_slew_counts.tcl
 
 # Route the changed nets in detail. Where the router stops on a pin without an access point
 # (DRT-1231), the pin's cell goes into 5_4_slew_stopped.txt before the stage fails, and make
 # starts a new session from 5_4_slew_unrouted.odb, since the router keeps its stale pin access
-# within a session.
+# within a session. A net that the new routes push over the limit gets a second round, which
+# splits it: on control, rerouting the neighbours took an AND2x2 net of 23 loads to 320.2 ps.
 set markers 0
-if {$slew_counts(added) > 0} {
-  set drc_report $out/reports/5_4_slew_drc.rpt
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 \
-    -droute_end_iter $route_repair_iterations} message]
-  set log [utl::teeStringEnd]
-  if {$failed} {
-    if {[regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $log -> name]} {
-      set file [open $out/5_4_slew_stopped.txt a]
-      puts $file $name
-      close $file
-      puts "slew: no access point on a pin of $name, added to $out/5_4_slew_stopped.txt"
+while {1} {
+  if {$routing} {
+    set drc_report $out/reports/5_4_slew_drc.rpt
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1 \
+      -droute_end_iter $route_repair_iterations} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+      if {[regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $log -> name]} {
+        set file [open $out/5_4_slew_stopped.txt a]
+        puts $file $name
+        close $file
+        puts "slew: no access point on a pin of $name, added to $out/5_4_slew_stopped.txt"
+      }
+      error $message
     }
-    error $message
+    set markers [route_markers $drc_report]
+    if {$markers > 0} {
+      error "slew: $markers violations left, see $drc_report"
+    }
+    if {[check_antennas -report_file $out/reports/5_4_slew_antennas.rpt]} {
+      error "slew: antenna violations, see $out/reports/5_4_slew_antennas.rpt"
+    }
+    save_stage 5_4_slew
+    extract_routed $out/5_4_slew.spef
   }
-  set markers [route_markers $drc_report]
-  if {$markers > 0} {
-    error "slew: $markers violations left, see $drc_report"
-  }
-  if {[check_antennas -report_file $out/reports/5_4_slew_antennas.rpt]} {
-    error "slew: antenna violations, see $out/reports/5_4_slew_antennas.rpt"
-  }
-  save_stage 5_4_slew
-  extract_routed $out/5_4_slew.spef
-}
 
-# judge at the limit itself
-set_max_transition $slew_limit [current_design]
-set left [slew_miss_pins]
-if {[llength $left] > 0} {
-  error "slew: [llength $left] pins still over $slew_limit ps: [lrange $left 0 9]"
+  # judge at the limit itself
+  set_max_transition $slew_limit [current_design]
+  set left [slew_miss_pins]
+  if {[llength $left] == 0} {
+    break
+  }
+  if {$round >= 2} {
+    error "slew: [llength $left] pins still over $slew_limit ps after $round rounds: [lrange $left 0 9]"
+  }
+  puts "slew: [llength $left] pins over $slew_limit ps after round $round: [lrange $left 0 9]"
+  incr round
+  set split 0
+  set round_added 0
+  set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
+  start_round
+  mend_nets $left 1
+  prepare_route
+  write_counts
+  set routing 1
 }
 puts "slew: no pin over $slew_limit ps at SS or FF"
 
 set figures [dict merge [timing_figures 5_4_slew] [block_figures] [clock_figures clk]]
-dict set figures slew_misses_before $slew_counts(misses)
-dict set figures slew_swaps $slew_counts(swapped)
-dict set figures slew_buffers $slew_counts(added)
+dict set figures slew_misses_before $misses_at_limit
+dict set figures slew_swaps $swapped
+dict set figures slew_buffers $added
+dict set figures slew_rounds $round
 dict set figures drc_markers $markers
 write_figures 5_4_slew $figures
