@@ -250,6 +250,10 @@ foreach group $pipe_groups {
   foreach pin $pins {
     [sta::sta_to_db_pin $pin] connect $tap_net
   }
+
+  # Estimate the tap net again with its new pins: the buffer insertion below stops on the stale
+  # estimate (EST-0104).
+  estimate_parasitics -placement
   set centre [lmap k {0 1} {expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [cell_centre $pin] $k}]] / [llength $pins]}}]
   set leaf_pipe [clock_buffer [get_nets -of_objects $tap_input] $pins BUFx4_ASAP7_75t_L $centre clk_pipe_$count]
   set pipe_net [get_nets -of_objects [get_pins -of_objects $leaf_pipe -filter "direction == output"]]
