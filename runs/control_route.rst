@@ -1101,3 +1101,45 @@ grid, power, parasitics, slack, corners, clocks, constrained and sdc pass: setup
 and hold +3.2 ps at FF, in both modes. DRC, gate-level simulation and mutants had not ended.
 The one slew miss is 1.1 ps over, on a net whose driver has an SLVT flavour; the ECO stage
 swaps drivers only for setup, and does not yet take the flavour for a slew miss.
+
+Run 18: slew stage on the routed wires
+--------------------------------------
+
+Run 17's database from the clear stage on, through the new slew stage (``flow/common/slew.tcl``,
+commit ``61b7e7d``, 7 threads). The first round swapped 21 drivers to SLVT and split three nets
+(``scalar_source[11]``, ``_13418_`` and ``_14587_``) under 5 buffers. Its first route stopped on
+DRT-1231 at ``u_scalar.u_regfile.registers[6][16]/SE``, and the retry in a new session routed
+clean. One pin then read 320.2 ps, on an AND2x2 net of 23 loads whose wires the reroute of its
+neighbours had changed, so a second round split it::
+
+   slew: 1 pins over 320.0 ps after round 1: _31897_/A
+   slew: _13421_ split, 23 loads
+   slew: 2 buffers on 1 nets, wires taken off 3 changed nets and 9 neighbours' nets
+   slew: no pin over 320.0 ps at SS or FF
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final layout
+     - Run 17
+     - Run 18
+   * - Setup between registers at SS (ps)
+     - +16.5
+     - +16.1
+   * - Setup overall at SS (ps)
+     - +9.1
+     - +9.7
+   * - Hold at FF (ps)
+     - +3.2
+     - +3.4
+   * - Pins over the slew limit, flow's extraction
+     - 1
+     - 0
+   * - Cells
+     - 34,500
+     - 34,507
+   * - Utilization
+     - 19.72%
+     - 19.73%
+
+Sign-off has not been run on run 18, and its views are not yet written.

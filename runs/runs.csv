@@ -127,3 +127,7 @@ control_route,control,6_final,9.1,0.0,3.2,,,5111.8,19.72,34500,2026-12-24,6cf450
 lane_slice_route,lane_slice,5_4_slew,-8.9,-82.9,6.0,,0,5891.3,46.87,46550,2026-12-24,82889d3
 lane_slice_route,lane_slice,5_5_eco,2.8,0.0,6.0,,0,5891.3,46.87,46550,2026-12-24,82889d3
 lane_slice_route,lane_slice,6_final,3.0,0.0,6.0,,0,5891.3,46.87,46550,2026-12-24,82889d3
+control_route,control,5_4_slew,-48.9,-525.5,2.7,,0,5112.7,19.73,34507,2026-12-24,2963719
+control_route,control,5_5_eco,9.7,0.0,3.4,,0,5112.7,19.73,34507,2026-12-24,2963719
+control_route,control,6_final,9.7,0.0,3.4,,0,5112.7,19.73,34507,2026-12-24,2963719
+vdsp_route,vdsp,6_final,37.5,0.0,-18.1,,0,2088.1,71.02,15980,2026-12-24,2963719

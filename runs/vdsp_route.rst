@@ -789,3 +789,16 @@ groups of sign-off were run alone, side by side:
 The whole run (``-j 6``, with the new swap file) was started on this layout's first build and
 stopped once the structure check had shown the netlist fault; it has not been made on the
 second build, and DRC, routing, grid, power and ir have not been run on it.
+
+Sixth build: trial of the pipeline flops' leaves
+------------------------------------------------
+
+A trial build on the slice's tenth pass views and on control's run 17 views (control's run 18
+was still routing), to run the top's new tree and repair steps once. The tree stage first
+stopped on EST-0104 at the first pipeline leaf buffer, after the flops were put back on the
+strip tap net; with a new estimate first (commit ``2963719``) the 40 flops got eight leaves
+of 1 to 12 flops, delayed by 0 to 5 stages. The build then reached GDS with no route marker:
+setup +37.5 ps at SS, and hold -18.1 ps at FF on the final extraction, a miss that has not yet
+been read. Stage times at 8 threads: tree 9.6, global route 5.4, detailed route 27.6, repair
+30.8, ECO 41.9 and final 8.4 minutes. This build stands on control's old views and is not
+signed off; the top must be built again on run 18's views.

@@ -19,7 +19,7 @@ The machine, its encoding, latencies and physical plan are in
 ## Targets and results
 
 Figures come from the runs named beside them, recorded in `runs/runs.csv`
-with the commit they were made on (up to `6cf4501`; the latest partition runs are `lane_slice_route` ninth pass and `control_route` run 17, built on commit `6cf4501` scripts with the two RTL mends and a driver for every output port; the latest top run is `vdsp_route` fifth build, on the eighth pass's and run 16's views at commit `d4d7a45`, which the partitions of today no longer match). Placement figures are at
+with the commit they were made on (up to `2963719`; the latest partition runs are `lane_slice_route` tenth pass and `control_route` run 18, the ninth pass and run 17 with the slew stage of commit `61b7e7d`; the latest top run is `vdsp_route` sixth build, a trial on the tenth pass's and run 17's views at commit `2963719`). Placement figures are at
 SS with scan flops, clock gates, 5% OCV and 35 ps uncertainty, ideal clocks
 and estimated wires. Routed figures use extracted parasitics. Every figure
 that rests on the SRAMs' typical-only timing, or on a partition's view, is an
@@ -33,9 +33,9 @@ estimate.
 | Coverage of lines and branches | at least 90% | slice 99.7 / 99.5%, control 100 / 100%, top 99.8 / 99.5% | signoff `coverage` in CI |
 | Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | slice 30 / 20, control 30 / 20 with the control unit bench as an extra bench, 30 / 19 by the top-level bench alone as at a release, top 30 / 20 | signoff `mutants` in CI |
 | Lane slice setup slack after placement | -59 ps | -6.5 ps (fourth pass, slice reshaped to 152.3 x 125.8 um) | `lane_slice_route` |
-| Lane slice setup slack, routed | sign-off at 0 | ninth pass, final layout: +15.8 ps between registers and hold +6.1 ps extracted (+3.1 ps from `scan_en` at the core clock, which only the flow times); no route markers; sign-off: slack passes in both modes; electrical fails on 54 `scan_en` pins at up to 364 ps of slew at SS (limit 320) | `lane_slice_route` ninth pass |
+| Lane slice setup slack, routed | sign-off at 0 | tenth pass, final layout: +15.8 ps between registers and hold +6.0 ps extracted; no route markers; sign-off: setup +15.8 ps at SS and hold +6.0 ps at FF in both modes, every electrical item passes | `lane_slice_route` tenth pass |
 | Control setup slack after placement | -59 ps | -26.2 ps from `scan_en` with ideal clocks, -3.1 ps between registers (upright memories, run 11) | `control_route` |
-| Control setup slack, routed | sign-off at 0 | run 17, final layout: +16.5 ps between registers and hold +3.2 ps extracted (+9.1 ps overall), routed clean; sign-off: setup +13.0 ps at SS and hold +3.2 ps at FF in both modes; electrical fails on one pin, 321.1 ps of slew at SS (limit 320) | `control_route` run 17 |
+| Control setup slack, routed | sign-off at 0 | run 18, final layout: +16.1 ps between registers and hold +3.4 ps extracted (+9.7 ps overall), routed clean, no pin over the slew limit; not yet signed off (run 17's sign-off: setup +13.0 ps, hold +3.2 ps, one pin at 321.1 ps of slew) | `control_route` run 18 |
 | Top setup slack after global route | sign-off at 0 | fifth build, on the signed-off partitions' views: +32.7 ps, hold +5.0 ps, no overflow | `vdsp_route` fifth build |
 | Top setup slack, routed | sign-off at 0 | fifth build, final layout: +41.5 ps at SS and hold +7.4 ps extracted, no route markers, no pin over a limit; sign-off's timing group alone: setup +41.5 ps, hold +5.7 ps, met; its clocks check fails on 16 scan output pipeline flops (port skew 71.9 ps at SS, clock slew 119 ps at TT) | `vdsp_route` fifth build |
 | Lane slice utilization | 47% | 47.0% after global route | `lane_slice_route` |
@@ -47,7 +47,7 @@ estimate.
 | Channels between partitions | at most 12 um | 11.88, 11.88, 11.88; north 11.88 | top trial floorplan |
 | Static IR drop | 3% a rail in all; shares 0.6% a partition, 2.4% top | partitions by sign-off's ir check: slice 0.19% on VDD and VSS (ninth pass), control 0.16% on VDD (run 17); top: no estimate yet on the present partitions. Sign-off's figure for the top leaves out the M8 and M9 bump mesh (the kit gives those layers no resistance), so `make own-targets` adds the project's own estimate with the mesh, at the partitions' measured power (`scripts/own/top_drop.tcl`), to each partition's figure along each rail. The only top estimate so far, the fifth build's flow figure with the mesh at 0.3 W spread by area, was 3.32%, over the top's share and over the whole 3% | `lane_slice_route` ninth pass, `control_route` run 17, `vdsp_route` fifth build |
 | Placed cells | about 139,000 | about 236,100 (4 x 46,539 + 34,500 + 15,400 top, on the final layouts), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Whole sign-off at every level | SIGNOFF PASS | slice: not signed off (ninth pass): 25 checks pass, mutants had not ended at commit time, and electrical fails on 54 `scan_en` pins (slew up to 364 ps at SS, limit 320); slack +15.8 ps setup at SS and +6.1 ps hold at FF in both modes; control: not signed off (run 17): electrical fails on one pin at 321.1 ps of slew; every other check that had ended at commit time passed, and drc, gatesim and mutants had not ended; top: no whole run has ended, and the fifth build stands on the previous partitions | `lane_slice_route` ninth pass, `control_route` run 17, `vdsp_route` fifth build |
+| Whole sign-off at every level | SIGNOFF PASS | slice (tenth pass): every check passed, and the run failed only on the pending row of the old slew misses, now removed; a run without it has not been made; control: run 18 not yet signed off (run 17 failed electrical on one pin at 321.1 ps); top: no whole run has ended, and the sixth build is a trial on control's old views | `lane_slice_route` ninth pass, `control_route` run 17, `vdsp_route` fifth build |
 
 ## Status
 
@@ -71,11 +71,11 @@ Both partitions were built again from synthesis on commit `6cf4501` scripts
 of a partition now has a driver of its own, where synthesis had joined equal
 or constant outputs on one net, which the top's LVS read as shorts: a moved
 constant port gets a tie cell of its own, and the final stage renames a net
-that keeps the moved port's name. The slice's sign-off fails on slew at 54
-`scan_en` pins in its register file, where the repair's last route laid one
-branch as a resistive chain; the fix is a scripted split of that branch on
-the routed database, not yet written. The views of both partitions are
-written, and the top has not yet been built on them.
+that keeps the moved port's name. A slew stage on the routed wires (`flow/common/slew.tcl`) now swaps or
+splits every net near the slew limit on the extraction and routes the
+changed nets again. The slice's tenth pass and control's run 18 have no pin
+over the limit; the slice's sign-off passes every check. Control's run 18
+has not yet been signed off, and its views are not yet written.
 
 The top's flow now gives the 40 scan output pipeline flops clock leaves of
 their own (the fifth build's clocks check failed on them) and repairs hold to
@@ -89,12 +89,12 @@ fail on the frozen RTL; their layout ECOs are not written.
 | Specification, interface, review table | written; DR-14 to DR-19 found after the first review |
 | RTL and bench | complete; frozen at `6daaf05`, then two lane slice mends with their failing case `idle_moves` (commit `a8926ec`) |
 | Mutants and coverage | in CI; control's last survivor is caught by the control unit bench, run as an extra bench, but survives the top-level bench alone, which is what counts at a release (listed in `signoff/pending`) |
-| Lane slice | ninth pass (commit `6cf4501` scripts): routed clean, ECO +15.8 ps between registers and hold +6.1 ps, final layout, GDS and views; sign-off not signed off, electrical fails on 54 `scan_en` pins |
-| Control | run 17 (commit `6cf4501` scripts): routed clean, ECO +16.5 ps between registers and hold +3.2 ps, final layout, GDS and views; sign-off not signed off, electrical fails on one pin by 1.1 ps of slew |
-| Top | fifth build, on the previous partitions (`d4d7a45`): final layout and GDS, +41.5 ps setup and +7.4 ps hold; sign-off groups run alone: structure passes, timing fails on the pipeline flops' clocks, LVS on six shared partition output nets; the flow's fixes for both are in, and the top is to be built again on the ninth pass and run 17 (`vdsp_route`) |
+| Lane slice | tenth pass (commit `61b7e7d` scripts): routed clean, +15.8 ps between registers and hold +6.0 ps, final layout, GDS and views; sign-off passes every check, with one run still to make without the removed pending row |
+| Control | run 18 (commit `61b7e7d` scripts): routed clean, +16.1 ps between registers and hold +3.4 ps, no pin over the slew limit, final layout and GDS; views and sign-off not yet run |
+| Top | sixth build, a trial on the tenth pass's and run 17's views (`2963719`): GDS with no route marker, setup +37.5 ps, hold -18.1 ps at FF in the flow, not yet read; the pipeline flops have leaves of their own; to be built again on run 18's views and signed off alone (`vdsp_route`) |
 | Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); the top's drop estimate with the M8 and M9 mesh (`own-top-drop`) is new and seen to fail on missing and unreadable figures; every figure so far comes from the fifth build on the previous partitions: flat timing passed inside every level and at every corner and mode but one, -3.2 ps of hold at FF into a rotate input; scan shift passed through all 44 chains; targets not yet run |
 | Whole sign-off | slice and control run again on the ninth pass and run 17 (see the targets table); top open; `make signoff` has not yet run in one pass |
-| ECO A and ECO B | RTL and test patches in `eco/`, benches pass on the patched copies and the new runs fail on the frozen RTL; layout ECOs not written |
+| ECO A and ECO B | RTL and test patches in `eco/`, benches pass on the patched copies and the new runs fail on the frozen RTL; ECO A's change now stands at the last stage's register inputs; ECO B has its layout script (`eco/b/layout.tcl`, 6 cells on run 17) and its sign-off configuration (`signoff/control_eco_b.toml`); neither layout ECO has run on the present databases or been signed off |
 
 ## Using the repository
 
