@@ -219,17 +219,19 @@ set tap_net [sta::sta_to_db_net [get_nets -of_objects $tap_input]]
 foreach clock_pin $strip_gates {
   [sta::sta_to_db_pin $clock_pin] connect $tap_net
 }
+estimate_parasitics -placement
 foreach clock_pin $strip_gates {
   set gate [get_cells -of_objects $clock_pin]
   set gated [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
   set box [[sta::sta_to_db_inst $gate] getBBox]
+  repeat_clock_wire $clock_pin 45.0 $trunk_buffer clk_repeat_[string map {/ _ [ _ ] _ . _} [get_full_name $gate]]
   set stages [llength [delay_clock $clock_pin [list subtree_offset $gated clk] $tolerance $delay_buffer \
     [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]]]
   puts "cts: clock gate [get_full_name $gate] on the strip trunk, $stages delay stages"
 }
 
 # Group the pipeline flops along the row, no group wider than 30 um, and hang a leaf buffer
-# for each group on the net into the strip tap, delayed as the clock gates are.
+# for each group on the strip's delay line, delayed as the clock gates are.
 set pipe_order [lsort -real -index 0 [lmap pin $pipe_pins {list [lindex [cell_centre $pin] 0] $pin}]]
 set pipe_groups {}
 set group {}
@@ -244,18 +246,33 @@ foreach entry $pipe_order {
 if {[llength $group]} {
   lappend pipe_groups $group
 }
+set tap_driver [get_pins -of_objects [lindex $line end] -filter "direction == output"]
 set count 0
 foreach group $pipe_groups {
   set pins [lmap entry $group {lindex $entry 1}]
+  set centre [lmap k {0 1} {expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [cell_centre $pin] $k}]] / [llength $pins]}}]
+
+  # Feed the leaf from the strip's delay line as many stages before its end as the repeaters that
+  # its wire takes, 45 um apart as on the trunk. Line stages and repeaters are the same buffer
+  # at the same spacing, so the leaf then arrives early, and the delay stages below set it.
+  # Hung on the net into the tap alone, that net spanned the strip with 89 fF on the sixth build,
+  # and its 120 ps of wire delay at FF, which does not scale with the corner, put the partitions
+  # 49 ps earlier against the top's registers at FF than at SS after the tree.
+  lassign [cell_centre $tap_driver] tap_x tap_y
+  set length [expr {abs($tap_x - [lindex $centre 0]) + abs($tap_y - [lindex $centre 1])}]
+  set repeats [expr {max(0, int(ceil($length / 45.0)) - 1)}]
+  set feed [lindex $line [expr {max(0, [llength $line] - 1 - $repeats)}]]
+  set feed_net [get_nets -of_objects [get_pins -of_objects $feed -filter "direction == output"]]
   foreach pin $pins {
-    [sta::sta_to_db_pin $pin] connect $tap_net
+    [sta::sta_to_db_pin $pin] connect [sta::sta_to_db_net $feed_net]
   }
 
-  # Estimate the tap net again with its new pins: the buffer insertion below stops on the stale
+  # Estimate the feed net again with its new pins: the buffer insertion below stops on the stale
   # estimate (EST-0104).
   estimate_parasitics -placement
-  set centre [lmap k {0 1} {expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [cell_centre $pin] $k}]] / [llength $pins]}}]
-  set leaf_pipe [clock_buffer [get_nets -of_objects $tap_input] $pins BUFx4_ASAP7_75t_L $centre clk_pipe_$count]
+  set leaf_pipe [clock_buffer $feed_net $pins BUFx4_ASAP7_75t_L $centre clk_pipe_$count]
+  repeat_clock_wire [get_pins -of_objects $leaf_pipe -filter "direction == input"] 45.0 $trunk_buffer \
+    clk_repeat_pipe_$count
   set pipe_net [get_nets -of_objects [get_pins -of_objects $leaf_pipe -filter "direction == output"]]
   set stages [llength [delay_clock [get_pins -of_objects $leaf_pipe -filter "direction == input"] \
     [list subtree_offset $pipe_net clk] $tolerance $delay_buffer $centre]]

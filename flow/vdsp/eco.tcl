@@ -124,40 +124,47 @@ proc setup_through {inst} {
   return [get_property [lindex $paths 0] slack]
 }
 
-set slew_count [llength [electrical_misses]]
-set slowed 0
-set hold_passed {}
-foreach corner {SS FF} {
-  while {1} {
-    set path [worst_hold_path $corner $hold_passed]
-    if {$path eq "" || [get_property $path slack] >= $hold_floor} {
-      break
-    }
-    set moved 0
-    foreach inst [path_cells $path] {
-      if {![regsub {_SL$} [[$inst getMaster] getName] {_L} name] && ![regsub {_L$} [[$inst getMaster] getName] {_R} name]} {
-        continue
+# Slow the cells of every path below the hold floor at both corners, and return how many took
+# a slower flavour. The flavours are drawn alike, so no wire moves and an extraction stands.
+proc slow_for_hold {} {
+  set slew_count [llength [electrical_misses]]
+  set slowed 0
+  set passed {}
+  foreach corner {SS FF} {
+    while {1} {
+      set path [worst_hold_path $corner $passed]
+      if {$path eq "" || [get_property $path slack] >= $::hold_floor} {
+        break
       }
-      set slower [[ord::get_db] findMaster $name]
-      if {$slower eq "NULL"} {
-        continue
+      set moved 0
+      foreach inst [path_cells $path] {
+        if {![regsub {_SL$} [[$inst getMaster] getName] {_L} name] && ![regsub {_L$} [[$inst getMaster] getName] {_R} name]} {
+          continue
+        }
+        set slower [[ord::get_db] findMaster $name]
+        if {$slower eq "NULL"} {
+          continue
+        }
+        set previous [$inst getMaster]
+        $inst swapMaster $slower
+        if {[setup_through $inst] < $::setup_guard || [llength [electrical_misses]] > $slew_count} {
+          $inst swapMaster $previous
+        } else {
+          incr moved
+          incr slowed
+        }
       }
-      set previous [$inst getMaster]
-      $inst swapMaster $slower
-      if {[setup_through $inst] < $setup_guard || [llength [electrical_misses]] > $slew_count} {
-        $inst swapMaster $previous
-      } else {
-        incr moved
-        incr slowed
+      if {$moved == 0} {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        lappend passed $endpoint
+        puts "eco: hold [format %.1f [get_property $path slack]] ps at $corner at $endpoint, no cell left to slow"
       }
-    }
-    if {$moved == 0} {
-      set endpoint [get_full_name [get_property $path endpoint]]
-      lappend hold_passed $endpoint
-      puts "eco: hold [format %.1f [get_property $path slack]] ps at $corner at $endpoint, no cell left to slow"
     }
   }
+  return $slowed
 }
+
+set slowed [slow_for_hold]
 puts "eco: $slowed cells slowed for hold, worst hold [format %.1f [sta::worst_slack -min -corner SS]] ps at SS,\
   [format %.1f [sta::worst_slack -min -corner FF]] ps at FF"
 
@@ -348,6 +355,71 @@ if {[llength $misses]} {
     }
   }
 }
+# The full route above moves the strip's wires and the resizer's buffers and sizes change the
+# data paths: on the sixth build hold at FF went from +1.0 ps before the route to -18.1 ps after
+# it, on rotate inputs from slice 1. The paths that the new wires put below the floor are slowed
+# again on the extracted routes; no wire moves, so the extraction and the route stand.
+set late_slowed [slow_for_hold]
+if {$late_slowed} {
+  incr slowed $late_slowed
+  puts "eco: $late_slowed more cells slowed for hold after the route, worst hold\
+    [format %.1f [sta::worst_slack -min -corner SS]] ps at SS, [format %.1f [sta::worst_slack -min -corner FF]] ps at FF"
+  save_stage 5_5_eco
+}
+
+# Paths with no cell left to slow take hold buffers, legalized alone, and only their nets and
+# those beside them are routed again: on the sixth build a control output into the top's
+# configuration bridge stayed at -14 ps at FF with both of its cells at RVT already.
+set hold_buffers 0
+if {[sta::worst_slack -min -corner SS] < 0 || [sta::worst_slack -min -corner FF] < 0} {
+  foreach {layer adjustment} [list [join $signal_layers -] 0.25] {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  estimate_parasitics -placement
+  foreach corner $stage_corners {
+    read_spef -corner $corner $out/5_5_eco.spef
+  }
+  set before [net_pins]
+  set cells_before [placed_cells]
+  unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+  repair_timing -hold -hold_margin $hold_floor -setup_margin $setup_guard
+  set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+  set hold_buffers [expr {[dict size [placed_cells]] - [dict size $cells_before]}]
+
+  # legalize the new cells only
+  set locked [lock_unchanged $cells_before]
+  detailed_placement
+  unlock_cells $locked
+  check_placement -verbose
+  global_connect
+  check_supplies {VDD VSS}
+
+  set neighbours [unroute_neighbours $cells_before]
+  set unrouted [unroute_touched $before]
+  puts "eco: $hold_buffers hold buffers, $unrouted nets to route again, and $neighbours nets beside them"
+  set overflow [route_overflow -end_incremental -congestion_report_file $out/reports/5_5_eco_congestion.rpt]
+  if {$overflow > 0} {
+    error "eco: $overflow overflow after the hold buffers, see $out/reports/5_5_eco_congestion.rpt"
+  }
+  detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 64
+  set markers [route_markers $drc_report]
+  puts "eco: $markers violations left after the hold buffers"
+  save_stage 5_5_eco
+
+  # The extraction corner exists already where a route above was extracted.
+  if {$touched > 0 || $late_resized > 0} {
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $out/5_5_eco.spef
+    foreach corner $stage_corners {
+      read_spef -corner $corner $out/5_5_eco.spef
+    }
+  } else {
+    extract_routed $out/5_5_eco.spef
+  }
+  puts "eco: worst hold [format %.1f [sta::worst_slack -min -corner SS]] ps at SS,\
+    [format %.1f [sta::worst_slack -min -corner FF]] ps at FF after the hold buffers"
+}
 set misses_after [llength [electrical_misses]]
 set figures [dict merge [timing_figures 5_5_eco] [block_figures] [tree_figures $out/reports/5_5_eco_clocks.rpt]]
 dict set figures swapped $swapped
@@ -355,6 +427,7 @@ dict set figures slowed $slowed
 dict set figures hold_SS_ps [format %.1f [sta::worst_slack -min -corner SS]]
 dict set figures nets_rerouted $touched
 dict set figures late_resized $late_resized
+dict set figures hold_buffers $hold_buffers
 dict set figures electrical_before $misses_before
 dict set figures electrical_after $misses_after
 dict set figures drc_markers $markers
