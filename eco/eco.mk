@@ -5,7 +5,7 @@ ECO_BUILD := build/eco_$(ECO)
 ECO_SOURCE := $(ECO_BUILD)/source
 
 # bench runs that each ECO adds or extends, and the unit bench that covers its change
-ECO_RUNS_a := saturate
+ECO_RUNS_a := isa
 ECO_RUNS_b := gload
 ECO_UNIT_a := cd $(ECO_SOURCE) && python3 tests/unit/lane_slice/run_fma.py --count 20000 --saturate
 ECO_UNIT_b := sh $(ECO_SOURCE)/tests/unit/control/run.sh
@@ -48,14 +48,17 @@ eco-frozen: eco-source
 
 # A layout ECO runs a script on the level's final database, which stays as the flow built it. The
 # start is not a prerequisite, so that no make run here rebuilds the level.
+ECO_LEVEL_a := lane_slice
 ECO_LEVEL_b := control
 ECO_LEVEL := $(ECO_LEVEL_$(ECO))
 ECO_START ?= build/$(ECO_LEVEL)/6_final.odb
 ECO_OUT ?= build/$(ECO_LEVEL)_eco_$(ECO)
 ECO_DESIGN := $(ECO_BUILD)/$(ECO_LEVEL).json
 
-# The router's result depends on its thread count, so the ECO keeps the two at which it was routed.
-ECO_THREADS := 2
+# The router's result depends on its thread count, so each ECO keeps the one at which it was routed.
+ECO_THREADS_a := 4
+ECO_THREADS_b := 2
+ECO_THREADS := $(ECO_THREADS_$(ECO))
 
 # The registers of the load count and the count that they give, for the net match. In the final
 # netlist flight_now[2] must stand on one net, whose loads outside flight's own next state move
@@ -73,6 +76,37 @@ ECO_FIND_b := --find 'limit=now >> 2 & 1' --look 'low=now & 1' --look 'high=now 
 ECO_RESULT_b := --find 'new_limit=now >= 3' --loads new_limit=use --find 'limit=now >> 2 & 1' \
   --stop new_limit --loads limit=next
 
+# The registers of each lane's forward and operand flags. The forward must stand on one net, and
+# the frozen infinity flag on the net that c_inf_next takes while it is set. After the ECO, c_inf
+# must drop that flag for a forwarded saturated sum, and result bit 9 must be set and bit 10
+# cleared on saturation; the equivalence check covers the other bits.
+ECO_MATCH_a := --each 'LANE=0,1,2,3,4,5' --each 'NINE=9,25,41,57,73,89' --each 'TEN=10,26,42,58,74,90' \
+  --register 'op0=g_lane[{LANE}].u_fma.op_captured[0]$$_DFFE_PP_' \
+  --register 'op1=g_lane[{LANE}].u_fma.op_captured[1]$$_DFFE_PP_' \
+  --register 'op3=g_lane[{LANE}].u_fma.op_captured[3]$$_DFFE_PP_' \
+  --register 'write0=g_lane[{LANE}].u_fma.accumulator_write[0]$$_DFFE_PP_' \
+  --register 'write1=g_lane[{LANE}].u_fma.accumulator_write[1]$$_DFFE_PP_' \
+  --register 'write2=g_lane[{LANE}].u_fma.accumulator_write[2]$$_DFFE_PP_' \
+  --register 'write3=g_lane[{LANE}].u_fma.accumulator_write[3]$$_DFFE_PP_' \
+  --register 'product_inf=g_lane[{LANE}].u_fma.product_inf$$_DFFE_PP_' \
+  --register 'product_nan=g_lane[{LANE}].u_fma.product_nan$$_DFFE_PP_' \
+  --register 'c_inf=g_lane[{LANE}].u_fma.u_accumulate.c_inf$$_DFFE_PP_' \
+  --register 'c_nan=g_lane[{LANE}].u_fma.u_accumulate.c_nan$$_DFFE_PP_' \
+  --net 'enable=g_lane[{LANE}].u_fma.u_accumulate.enable' \
+  --define 'slot=op0 + 2 * op1' \
+  --define 'written=write0 * (slot == 0) + write1 * (slot == 1) + write2 * (slot == 2) + write3 * (slot == 3)' \
+  --define 'forwarding=enable & (1 - op3) & written' \
+  --define 'finite=(1 - product_inf) & (1 - product_nan) & (1 - c_inf) & (1 - c_nan)' \
+  --find 'forward=forwarding' --taken 'inf=g_lane[{LANE}].u_fma.u_accumulate.c_inf_next@forward'
+ECO_FIND_a := --register 'product_big=g_lane[{LANE}].u_fma.product_big$$_DFFE_PP_' \
+  --register 'p_sign=g_lane[{LANE}].u_fma.u_accumulate.p_sign$$_DFFE_PP_'
+ECO_RESULT_a := --net 'c_inf_next=g_lane[{LANE}].u_fma.u_accumulate.c_inf_next' \
+  --net 'result9=g_lane[{LANE}].u_fma.u_accumulate.result_next[9]' \
+  --net 'result10=g_lane[{LANE}].u_fma.u_accumulate.result_next[10]' \
+  --next 'c_inf=c_inf_next & (1 - forwarding * inf * finite)' \
+  --next 'fma_result[{NINE}]$$_DFFE_PP_=result9 | inf & finite' \
+  --next 'fma_result[{TEN}]$$_DFFE_PP_=result10 & (1 - inf * finite)'
+
 .PHONY: eco-match eco-layout eco-result
 
 # find the nets that the ECO takes from, in the start's netlist
@@ -88,7 +122,7 @@ eco-match: build/kit/copied
 # The layout reruns when the start's database, netlist or SPEF, or a script that it reads, changes
 # content. The start is read as a file here, not made.
 ECO_LAYOUT_INPUTS = $(ECO_START) $(basename $(ECO_START)).v $(basename $(ECO_START)).spef eco/eco.mk \
-  eco/$(ECO)/layout.tcl scripts/eco_match.py scripts/netlist_text.py flow/common/kit.tcl flow/common/open.tcl \
+  eco/$(ECO)/layout.tcl $(wildcard eco/$(ECO)/swap.tcl) flow/common/flavours.tcl scripts/eco_match.py scripts/netlist_text.py flow/common/kit.tcl flow/common/open.tcl \
   flow/common/checks.tcl flow/common/report.tcl flow/common/extract.tcl flow/common/netlist.tcl \
   flow/common/routing.tcl flow/common/reroute.tcl flow/common/gds.py flow/$(ECO_LEVEL)/setup.tcl \
   flow/$(ECO_LEVEL)/route.tcl constraints/budgets.tcl constraints/$(ECO_LEVEL)/func.sdc /opt/signoff/sdc.tcl
@@ -98,11 +132,23 @@ $(ECO_OUT)/layout.key: FORCE
 	@mkdir -p $(ECO_OUT)
 	@$(KEY) $@ $(ECO_LAYOUT_INPUTS)
 
-# the layout ECO and its GDS
+# The layout ECO and its GDS. A layout script whose detailed route stops on a pin without an
+# access point names the pin's cell in eco_stopped.txt, and a new session of it (ECO_RETRY) routes
+# again with the wires off around every such cell, as long as each attempt names a new one.
+ECO_SESSION = LEVEL=$(ECO_LEVEL) ECO_START=$(ECO_START) ECO_OUT=$(ECO_OUT) ECO_MATCH=$(ECO_OUT)/match.tcl
 $(ECO_OUT)/6_final.gds: $(ECO_OUT)/layout.key build/kit/copied
 	@$(MAKE) --no-print-directory eco-match
-	@LEVEL=$(ECO_LEVEL) ECO_START=$(ECO_START) ECO_OUT=$(ECO_OUT) ECO_MATCH=$(ECO_OUT)/match.tcl \
-	  $(RUN) $(ECO_OUT)/layout.log -- openroad -threads $(ECO_THREADS) -no_init -exit eco/$(ECO)/layout.tcl
+	@rm -f $(ECO_OUT)/eco_stopped.txt
+	@$(ECO_SESSION) $(RUN) $(ECO_OUT)/layout.log -- openroad -threads $(ECO_THREADS) -no_init -exit \
+	  eco/$(ECO)/layout.tcl || { \
+	for attempt in 1 2 3 4; do \
+	  stopped=$$(cat $(ECO_OUT)/eco_stopped.txt 2>/dev/null | wc -l); \
+	  [ $$stopped -ge $$attempt ] || exit 1; \
+	  $(ECO_SESSION) ECO_RETRY=$$attempt $(RUN) $(ECO_OUT)/layout_retry_$$attempt.log -- \
+	    openroad -threads $(ECO_THREADS) -no_init -exit eco/$(ECO)/layout.tcl && exit 0; \
+	done; exit 1; }
+	@$(if $(wildcard eco/$(ECO)/swap.tcl),$(ECO_SESSION) $(RUN) $(ECO_OUT)/swap.log -- \
+	  openroad -threads $(ECO_THREADS) -no_init -exit eco/$(ECO)/swap.tcl)
 	@$(RUN) $(ECO_OUT)/gds.log -- $(PYTHON_EXE) flow/common/gds.py --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--cells $(gds)) \
 	  --allow-empty 'fakeram_.*' --top $(ECO_LEVEL) $(ECO_OUT)/6_final.def $@

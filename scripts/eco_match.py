@@ -473,6 +473,31 @@ class Design:
             known[net] = sum(1 << m for m in range(1 << count) if (m >> index) & 1)
             if net in inverted:
                 known[net] = ones & ~known[net]
+        # A copy of a cut net's driver on the same input nets carries the cut net's value, or its
+        # complement where the copy has the complementary function.
+        for _, net in nets:
+            driver = self.driver_cell(net)
+            if driver is None:
+                continue
+            order = sorted(set(self.input_nets(driver)))
+            if not order:
+                continue
+            reference, local_ones = self.local_table(driver, net, order)
+            for name, _ in self.loads.get(order[0], []):
+                cell_name, pins = self.netlist.instances[name]
+                if name == driver or not self.combinational(self.cells[cell_name]):
+                    continue
+                if sorted(set(self.input_nets(name))) != order:
+                    continue
+                for pin, bits in pins.items():
+                    if not bits or self.cells[cell_name].directions[pin] != "output":
+                        continue
+                    copy = self.netlist.find(bits[0])
+                    table, _ = self.local_table(name, copy, order)
+                    if table == reference:
+                        known[copy] = known[net]
+                    elif table == local_ones & ~reference:
+                        known[copy] = ones & ~known[net]
         work = list(known)
         done = set()
         while work:
@@ -561,6 +586,20 @@ class Design:
         cell_name, pins = self.netlist.instances[name]
         cell = self.cells[cell_name]
         return [self.netlist.find(bits[0]) for pin, bits in pins.items() if bits and cell.directions[pin] != "output"]
+
+    def local_table(self, name, output_net, order):
+        # Return a cell's table for one output over the given input nets, as variables in that
+        # order, and the table of all ones.
+        cell_name, pins = self.netlist.instances[name]
+        nets = {pin: self.netlist.find(bits[0]) for pin, bits in pins.items() if bits}
+        pin = next(p for p, n in nets.items() if n == output_net and self.cells[cell_name].directions[p] == "output")
+        function = self.functions.get((cell_name, pin))
+        size = 1 << len(order)
+        ones = (1 << size) - 1
+        variables = {net: sum(1 << m for m in range(size) if (m >> index) & 1) for index, net in enumerate(order)}
+        if function is None or any(nets.get(p) not in variables for p in function.inputs):
+            return None, ones
+        return function.evaluate({p: variables[nets[p]] for p in function.inputs}, ones), ones
 
     def evaluate_cut(self, net, cuts, ones, memo):
         # Return a net's table with the cut nets as variables.

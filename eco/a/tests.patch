@@ -1,8 +1,8 @@
 Tests of the saturating multiply-add
 
 The generator gains --saturate, which gives every case the results of the
-saturating last stage, and the case fma_saturate, which the testbench runs as
-saturate. The model self-check and the multiply-add unit bench take the same
+saturating last stage, and the case fma_saturate, which the testbench runs at
+the end of isa. The model self-check and the multiply-add unit bench take the same
 option. The unit bench also runs chains that overflow one accumulator and
 then take most of 65504 off it again, so that a wrong value forwarded or
 stored at the saturation shows in the last result. The case folders under
@@ -15,30 +15,10 @@ and checks them with python3 -m model.selftest --saturate. Of the frozen
 cases, isa, fma and fma_rounding then expect 65504 where they expected
 infinity.
 
-diff --git a/design.json b/design.json
-index e6f6d53..7c9819b 100644
---- a/design.json
-+++ b/design.json
-@@ -62,6 +62,7 @@
-     "plusargs": [
-       "+test=workload",
-       "+test=isa",
-+      "+test=saturate",
-       "+test=rotate",
-       "+test=gload",
-       "+test=spad",
-diff --git a/designs/lane_slice.json b/designs/lane_slice.json
-index 6e89951..3d32802 100644
---- a/designs/lane_slice.json
-+++ b/designs/lane_slice.json
-@@ -42,6 +42,7 @@
-     "plusargs": [
-       "+test=workload",
-       "+test=isa",
-+      "+test=saturate",
-       "+test=rotate",
-       "+test=gload",
-       "+test=spad",
+The testbench reads its cases from CASE_FOLDER, by default tests/cases/. Sign-off
+runs the bench from the project's root, so the ECO's design description sets it
+to the copy's case folder.
+
 diff --git a/model/README.rst b/model/README.rst
 index 4a85c6d..2d496ce 100644
 --- a/model/README.rst
@@ -278,17 +258,38 @@ index 7d5e4ed..c20eadf 100644
      if checker.failures:
          print(f"MODEL SELFTEST FAILED: {len(checker.failures)} checks")
 diff --git a/tb/vdsp_tb.sv b/tb/vdsp_tb.sv
-index 8afc6b8..b91b90a 100644
+index 8afc6b8..8b7ffb3 100644
 --- a/tb/vdsp_tb.sv
 +++ b/tb/vdsp_tb.sv
-@@ -1721,6 +1721,7 @@ module vdsp_tb;
+@@ -1,5 +1,11 @@
+ // Sibillini-VDSP top-level testbench
+ 
++// Sign-off runs the bench from the project's root, not from the patched copy, so its design
++// description names the copy's case folder here.
++`ifndef CASE_FOLDER
++`define CASE_FOLDER "tests/cases/"
++`endif
++
+ module vdsp_tb;
+   import vdsp_tb_pkg::*;
+ 
+@@ -523,7 +529,7 @@ module vdsp_tb;
+ 
+   task automatic read_case(input string name);
+     string folder;
+-    folder = {"tests/cases/", name, "/"};
++    folder = {`CASE_FOLDER, name, "/"};
+     foreach (params[index])
+       params[index] = 'x;
+     foreach (program_words[index])
+@@ -1720,6 +1726,7 @@ module vdsp_tb;
+         test_plain("idle_moves", 1);
          test_plain("fma", 1);
          test_plain("fma_rounding", 1);
++        test_plain("fma_saturate", 1);
        end
-+      "saturate": test_plain("fma_saturate", 1);
        "rotate": begin
          settings = random_memory(20, 45, 70);
-         test_plain("rotate", 2);
 diff --git a/tests/unit/lane_slice/run_fma.py b/tests/unit/lane_slice/run_fma.py
 index 95df14a..d4a1e74 100644
 --- a/tests/unit/lane_slice/run_fma.py
