@@ -50,7 +50,7 @@ proc miss_drivers {pins} {
     set net [get_nets -of_objects [get_pins $name]]
     foreach pin [get_pins -of_objects $net -filter "direction == output"] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {![[$inst getMaster] isBlock]} {
+      if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
         dict set drivers [$inst getName] $inst
       }
     }
@@ -138,6 +138,9 @@ proc slow_for_hold {} {
       }
       set moved 0
       foreach inst [path_cells $path] {
+        if {[$inst isDoNotTouch]} {
+          continue
+        }
         if {![regsub {_SL$} [[$inst getMaster] getName] {_L} name] && ![regsub {_L$} [[$inst getMaster] getName] {_R} name]} {
           continue
         }
