@@ -1142,4 +1142,26 @@ neighbours had changed, so a second round split it::
      - 19.72%
      - 19.73%
 
-Sign-off has not been run on run 18, and its views are not yet written.
+Sign-off on run 18
+------------------
+
+The views were written one corner to a session, and ``signoff run signoff/control.toml -j 4
+--record`` ran on the final layout (scripts of commit ``957f13f``)::
+
+   SIGNOFF FAIL control (not signed off): 26 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row control:electrical: remove the row
+
+Every slew, capacitance and fanout item passed, so run 17's slew miss is gone and its pending
+row is removed. Setup is +12.6 ps at SS and hold +3.3 ps at FF, the drop 0.16% on VDD and
+0.14% on VSS at 24.0 mW, and DRC, LVS, routing, gate-level simulation, coverage and mutants
+passed. The electrical check was then run again alone without the row (see below).
+
+``signoff run signoff/control.toml --only electrical -j 2`` on the same layout, after the row's
+removal::
+
+   PASS  electrical   13 of 13 items passed
+   SIGNOFF PARTIAL control (not signed off): 1 passed; not run: lock, design, bench, ...
+
+The whole run above and this one together cover every check of run 18's sign-off; a single
+whole run without the row has not been made.

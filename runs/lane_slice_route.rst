@@ -849,5 +849,11 @@ Sign-off on the tenth pass
 Every slew, capacitance and fanout item passed, and the only failure was the pending row of the
 ninth pass's slew misses, which is now removed. Setup is +15.8 ps at SS and hold +6.0 ps at FF
 in both modes, and the drop 0.19% (1.34 mV) at 27.8 mW. DRC, LVS, routing, gate-level
-simulation, coverage and mutants passed. No run without that row has
-been made yet.
+simulation, coverage and mutants passed.
+
+The same command without that row, on the same layout (scripts of commit ``957f13f``)::
+
+   SIGNOFF PASS lane_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its recorded figures match the run before: setup +15.8 ps, hold +6.0 ps, 27.78 mW and
+5,891.3 um2 of cells. The antenna check does not apply, because the kit has no antenna rules.

@@ -2,18 +2,33 @@ name,figure,value
 control,bench_fma_per_cycle,24
 control,bench_lanes,24
 control,bench_load_bits_per_cycle,432
-control,cell_area_um2,5112.05
-control,core_area_um2,40591.7
-control,die_area_um2,41777.6
+control,cell_area_um2,5112.65
+control,core_area_um2,40649
+control,die_area_um2,41836.4
 control,excepted_endpoints,0
-control,exceptions,4
-control,hold_slack_ns,0.002916
+control,exceptions,3
+control,hold_slack_ns,0.003344
 control,period_ns,1.176
-control,power_mw,24.146
-control,setup_slack_ns,0.010572
+control,power_mw,24.0227
+control,setup_slack_ns,0.012602
 control,synth_cells,25733
-control,timed_endpoints,24446
-control,wire_length_um,566613
+control,timed_endpoints,29807
+control,wire_length_um,568635
+control_eco_b,bench_fma_per_cycle,24
+control_eco_b,bench_lanes,24
+control_eco_b,bench_load_bits_per_cycle,432
+control_eco_b,cell_area_um2,5113.53
+control_eco_b,core_area_um2,40649
+control_eco_b,die_area_um2,41836.4
+control_eco_b,excepted_endpoints,0
+control_eco_b,exceptions,3
+control_eco_b,hold_slack_ns,0.003344
+control_eco_b,period_ns,1.176
+control_eco_b,power_mw,24.0227
+control_eco_b,setup_slack_ns,0.012602
+control_eco_b,synth_cells,25847
+control_eco_b,timed_endpoints,29807
+control_eco_b,wire_length_um,568654
 lane_slice,bench_fma_per_cycle,24
 lane_slice,bench_lanes,24
 lane_slice,bench_load_bits_per_cycle,432
@@ -29,3 +44,18 @@ lane_slice,setup_slack_ns,0.015774
 lane_slice,synth_cells,43022
 lane_slice,timed_endpoints,22773
 lane_slice,wire_length_um,289395
+lane_slice_eco_a,bench_fma_per_cycle,24
+lane_slice_eco_a,bench_lanes,24
+lane_slice_eco_a,bench_load_bits_per_cycle,432
+lane_slice_eco_a,cell_area_um2,5928.42
+lane_slice_eco_a,core_area_um2,18685.1
+lane_slice_eco_a,die_area_um2,19283
+lane_slice_eco_a,excepted_endpoints,0
+lane_slice_eco_a,exceptions,3
+lane_slice_eco_a,hold_slack_ns,0.006036
+lane_slice_eco_a,period_ns,1.176
+lane_slice_eco_a,power_mw,27.7888
+lane_slice_eco_a,setup_slack_ns,0.015075
+lane_slice_eco_a,synth_cells,44678
+lane_slice_eco_a,timed_endpoints,22773
+lane_slice_eco_a,wire_length_um,291323

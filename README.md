@@ -33,21 +33,21 @@ estimate.
 | Coverage of lines and branches | at least 90% | slice 99.7 / 99.5%, control 100 / 100%, top 99.8 / 99.5% | signoff `coverage` in CI |
 | Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | slice 30 / 20, control 30 / 20 with the control unit bench as an extra bench, 30 / 19 by the top-level bench alone as at a release, top 30 / 20 | signoff `mutants` in CI |
 | Lane slice setup slack after placement | -59 ps | -6.5 ps (fourth pass, slice reshaped to 152.3 x 125.8 um) | `lane_slice_route` |
-| Lane slice setup slack, routed | sign-off at 0 | tenth pass, final layout: +15.8 ps between registers and hold +6.0 ps extracted; no route markers; sign-off: setup +15.8 ps at SS and hold +6.0 ps at FF in both modes, every electrical item passes | `lane_slice_route` tenth pass |
+| Lane slice setup slack, routed | sign-off at 0 | tenth pass, final layout: +15.8 ps between registers and hold +6.0 ps extracted; no route markers; sign-off: SIGNOFF PASS, setup +15.8 ps at SS and hold +6.0 ps at FF in both modes | `lane_slice_route` tenth pass |
 | Control setup slack after placement | -59 ps | -26.2 ps from `scan_en` with ideal clocks, -3.1 ps between registers (upright memories, run 11) | `control_route` |
-| Control setup slack, routed | sign-off at 0 | run 18, final layout: +16.1 ps between registers and hold +3.4 ps extracted (+9.7 ps overall), routed clean, no pin over the slew limit; not yet signed off (run 17's sign-off: setup +13.0 ps, hold +3.2 ps, one pin at 321.1 ps of slew) | `control_route` run 18 |
+| Control setup slack, routed | sign-off at 0 | run 18, final layout: +16.1 ps between registers and hold +3.4 ps extracted (+9.7 ps overall), routed clean; sign-off: setup +12.6 ps at SS and hold +3.3 ps at FF, every check passed (the whole run failed only on the removed pending row of run 17's slew pin, and the electrical check then passed alone) | `control_route` run 18 |
 | Top setup slack after global route | sign-off at 0 | fifth build, on the signed-off partitions' views: +32.7 ps, hold +5.0 ps, no overflow | `vdsp_route` fifth build |
 | Top setup slack, routed | sign-off at 0 | fifth build, final layout: +41.5 ps at SS and hold +7.4 ps extracted, no route markers, no pin over a limit; sign-off's timing group alone: setup +41.5 ps, hold +5.7 ps, met; its clocks check fails on 16 scan output pipeline flops (port skew 71.9 ps at SS, clock slew 119 ps at TT) | `vdsp_route` fifth build |
 | Lane slice utilization | 47% | 47.0% after global route | `lane_slice_route` |
 | Control utilization | 54% | 19.75% on run 16's final layout, missed: its height is set by the upright instruction memories | `control_route` run 16 |
-| SLVT share of cells | at most 35% | slice 13.3% (ninth pass), control 8.8% (run 17), top 27.4% (fifth build), on the final layouts | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Clock skew at SS / FF | | on the extracted final layouts: slice 40.7 / 29.1 ps (ninth pass), control 66.6 / 51.7 ps (run 17); top `clk` 107.5 / 87.5 ps over its own registers (fifth build) | `lane_slice_route` ninth pass, `control_route` run 17, `vdsp_route` fifth build |
+| SLVT share of cells | at most 35% | slice 13.4% (tenth pass), control 8.8% (run 18), top 27.4% (fifth build), on the final layouts | `lane_slice_route`, `control_route`, `vdsp_route` |
+| Clock skew at SS / FF | | on the extracted final layouts: slice 41.0 / 29.2 ps (tenth pass), control 65.7 / 51.2 ps (run 18); top `clk` 107.5 / 87.5 ps over its own registers (fifth build) | `lane_slice_route` tenth pass, `control_route` run 18, `vdsp_route` fifth build |
 | Partitions' registers against the top's mean clock | at most 58.8 ps (5% of the core period) | fifth build, final layout, from the flow's tree report: +28.5 ps at SS, -15.0 ps at TT, -31.8 ps at FF (worst; third build -136.0 ps at SS); the own check across the levels has not been run on it | `vdsp_route` fifth build |
 | Outline | about 2.5 to 1 | 644.8 x 266.0 um (2.42 to 1), the top's final layout on the routed partitions' outlines (specification, Floorplan) | `vdsp_route` fifth build |
 | Channels between partitions | at most 12 um | 11.88, 11.88, 11.88; north 11.88 | top trial floorplan |
-| Static IR drop | 3% a rail in all; shares 0.6% a partition, 2.4% top | partitions by sign-off's ir check: slice 0.19% on VDD and VSS (ninth pass), control 0.16% on VDD (run 17); top: no estimate yet on the present partitions. Sign-off's figure for the top leaves out the M8 and M9 bump mesh (the kit gives those layers no resistance), so `make own-targets` adds the project's own estimate with the mesh, at the partitions' measured power (`scripts/own/top_drop.tcl`), to each partition's figure along each rail. The only top estimate so far, the fifth build's flow figure with the mesh at 0.3 W spread by area, was 3.32%, over the top's share and over the whole 3% | `lane_slice_route` ninth pass, `control_route` run 17, `vdsp_route` fifth build |
-| Placed cells | about 139,000 | about 236,100 (4 x 46,539 + 34,500 + 15,400 top, on the final layouts), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Whole sign-off at every level | SIGNOFF PASS | slice (tenth pass): every check passed, and the run failed only on the pending row of the old slew misses, now removed; a run without it has not been made; control: run 18 not yet signed off (run 17 failed electrical on one pin at 321.1 ps); top: no whole run has ended, and the sixth build is a trial on control's old views | `lane_slice_route` ninth pass, `control_route` run 17, `vdsp_route` fifth build |
+| Static IR drop | 3% a rail in all; shares 0.6% a partition, 2.4% top | partitions by sign-off's ir check: slice 0.19% on VDD and VSS (tenth pass), control 0.16% on VDD and 0.14% on VSS (run 18); top: no estimate yet on the present partitions. Sign-off's figure for the top leaves out the M8 and M9 bump mesh (the kit gives those layers no resistance), so `make own-targets` adds the project's own estimate with the mesh, at the partitions' measured power (`scripts/own/top_drop.tcl`), to each partition's figure along each rail. The only top estimate so far, the fifth build's flow figure with the mesh at 0.3 W spread by area, was 3.32%, over the top's share and over the whole 3% | `lane_slice_route` tenth pass, `control_route` run 18, `vdsp_route` fifth build |
+| Placed cells | about 139,000 | about 236,100 (4 x 46,550 + 34,507 + 15,400 top, on the final layouts), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
+| Whole sign-off at every level | SIGNOFF PASS | slice (tenth pass): SIGNOFF PASS; control (run 18): every check passed over a whole run and a run of the electrical check alone after its pending row's removal; ECO A and ECO B: SIGNOFF PASS each; top: no whole run has ended | `lane_slice_route` tenth pass, `control_route` run 18, `eco`, `vdsp_route` |
 
 ## Status
 
@@ -73,28 +73,33 @@ or constant outputs on one net, which the top's LVS read as shorts: a moved
 constant port gets a tie cell of its own, and the final stage renames a net
 that keeps the moved port's name. A slew stage on the routed wires (`flow/common/slew.tcl`) now swaps or
 splits every net near the slew limit on the extraction and routes the
-changed nets again. The slice's tenth pass and control's run 18 have no pin
-over the limit; the slice's sign-off passes every check. Control's run 18
-has not yet been signed off, and its views are not yet written.
+changed nets again. The slice's tenth pass is signed off (SIGNOFF PASS).
+Control's run 18 passed every check of sign-off, over a whole run that
+failed only on the pending row of run 17's slew pin and a run of the
+electrical check alone after that row's removal.
 
 The top's flow now gives the 40 scan output pipeline flops clock leaves of
 their own (the fifth build's clocks check failed on them) and repairs hold to
 16 ps after routing, for the fixed clock insertion of the partitions' views.
-Neither has run yet. ECO A and ECO B exist as RTL and test patches applied to
-a copy (`eco/`, `make eco-bench ECO=a`), whose benches pass and whose new runs
-fail on the frozen RTL; their layout ECOs are not written.
+ECO A and ECO B are RTL and test patches applied to a copy (`eco/`, `make
+eco-bench ECO=a`) and scripts on the partitions' final databases (`make
+eco-layout ECO=a`, `make eco-signoff ECO=a`). ECO B adds 6 cells to control's
+run 18 and is signed off (SIGNOFF PASS). ECO A adds 366 cells to the slice's
+tenth pass and takes 164 threshold swaps for the setup that its gates cost
+(+15.1 ps between registers, hold +6.0 ps, no route marker), and is signed
+off as well (SIGNOFF PASS, `eco`).
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written; DR-14 to DR-19 found after the first review |
 | RTL and bench | complete; frozen at `6daaf05`, then two lane slice mends with their failing case `idle_moves` (commit `a8926ec`) |
 | Mutants and coverage | in CI; control's last survivor is caught by the control unit bench, run as an extra bench, but survives the top-level bench alone, which is what counts at a release (listed in `signoff/pending`) |
-| Lane slice | tenth pass (commit `61b7e7d` scripts): routed clean, +15.8 ps between registers and hold +6.0 ps, final layout, GDS and views; sign-off passes every check, with one run still to make without the removed pending row |
-| Control | run 18 (commit `61b7e7d` scripts): routed clean, +16.1 ps between registers and hold +3.4 ps, no pin over the slew limit, final layout and GDS; views and sign-off not yet run |
+| Lane slice | tenth pass (commit `61b7e7d` scripts): routed clean, +15.8 ps between registers and hold +6.0 ps, final layout, GDS and views; SIGNOFF PASS |
+| Control | run 18 (commit `61b7e7d` scripts): routed clean, +16.1 ps between registers and hold +3.4 ps, no pin over the slew limit, final layout, GDS and views; every sign-off check passed (whole run, then electrical alone without the removed row) |
 | Top | sixth build, a trial on the tenth pass's and run 17's views (`2963719`): GDS with no route marker, setup +37.5 ps, hold -18.1 ps at FF in the flow, not yet read; the pipeline flops have leaves of their own; to be built again on run 18's views and signed off alone (`vdsp_route`) |
 | Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); the top's drop estimate with the M8 and M9 mesh (`own-top-drop`) is new and seen to fail on missing and unreadable figures; every figure so far comes from the fifth build on the previous partitions: flat timing passed inside every level and at every corner and mode but one, -3.2 ps of hold at FF into a rotate input; scan shift passed through all 44 chains; targets not yet run |
-| Whole sign-off | slice and control run again on the ninth pass and run 17 (see the targets table); top open; `make signoff` has not yet run in one pass |
-| ECO A and ECO B | RTL and test patches in `eco/`, benches pass on the patched copies and the new runs fail on the frozen RTL; ECO A's change now stands at the last stage's register inputs; ECO B has its layout script (`eco/b/layout.tcl`, 6 cells on run 17) and its sign-off configuration (`signoff/control_eco_b.toml`); neither layout ECO has run on the present databases or been signed off |
+| Whole sign-off | slice signed off on the tenth pass, control's checks all passed on run 18, ECO B signed off (see the targets table); top open; `make signoff` has not yet run in one pass |
+| ECO A and ECO B | both signed off (SIGNOFF PASS): ECO B adds 6 cells to control's run 18, ECO A 366 cells and 164 threshold swaps to the slice's tenth pass; neither moves a cell of the start (`eco`); the top has not been built on the ECO views |
 
 ## Using the repository
 
