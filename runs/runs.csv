@@ -131,5 +131,5 @@ control_route,control,5_4_slew,-48.9,-525.5,2.7,,0,5112.7,19.73,34507,2026-12-24
 control_route,control,5_5_eco,9.7,0.0,3.4,,0,5112.7,19.73,34507,2026-12-24,2963719
 control_route,control,6_final,9.7,0.0,3.4,,0,5112.7,19.73,34507,2026-12-24,2963719
 vdsp_route,vdsp,6_final,37.5,0.0,-18.1,,0,2088.1,71.02,15980,2026-12-24,2963719
-eco,control,eco_final,9.7,0.0,3.4,,0,,,,2026-12-24,4bbc301
-eco,lane_slice,eco_final,-0.7,-0.7,6.0,,0,,,,2026-12-24,4bbc301
+eco,control,eco_final,9.7,0.0,3.4,,0,,,,2026-12-24,957f13f
+eco,lane_slice,eco_final,-0.7,-0.7,6.0,,0,,,,2026-12-24,219f34f
