@@ -802,3 +802,72 @@ setup +37.5 ps at SS, and hold -18.1 ps at FF on the final extraction, a miss th
 been read. Stage times at 8 threads: tree 9.6, global route 5.4, detailed route 27.6, repair
 30.8, ECO 41.9 and final 8.4 minutes. This build stands on control's old views and is not
 signed off; the top must be built again on run 18's views.
+
+Seventh build: on run 18's views, with the tree's repeated pipeline leaves
+---------------------------------------------------------------------------
+
+The sixth build's -18.1 ps of hold at FF was read first. Its rotate input paths from slice 1
+into the top's ``rot_in_data`` registers launch at a slice register that the tree put 81 ps
+earlier than the top's registers at FF (``partition_offset_FF_ps -81.3``) but only 24 ps
+earlier at SS. The cause was the net into the strip tap: the 40 pipeline flops' eight leaves
+hung on it alone, so it spanned the strip with 89 fF, and its wire delay, 120 to 140 ps to
+the far loads at FF, does not shrink at the fast corner as the partitions' cell delays do::
+
+     10   89.2   11.8   26.0  438.9 ^ clk_strip20614_A_delay_1820666/Y (BUFx12_ASAP7_75t_SL)
+      1    3.0   17.2  142.7  581.6 ^ clk_strip20614/Y (BUFx10_ASAP7_75t_L)
+
+The ECO stage's full route then moved hold at FF from +1.0 to -18.1 ps. Two changes followed
+(commits ``ba04ae6`` and ``4bbc301``). Each pipeline leaf now takes its wire through trunk
+repeaters 45 um apart, fed from the strip's delay line as many stages before its end as it has
+repeaters. The ECO stage slows hold paths again after its route and gives paths with no cell
+left to slow hold buffers on an incremental route; its swaps pass over dont_touch cells, after
+the first attempt stopped on ODB-0368 at the AXI4 ready hold delay. A trial of the
+post-route steps on a copy of the sixth build's ECO database slowed 987 cells, which left
+-14.1 ps at FF on a control output into the configuration bridge whose cells were RVT already,
+and then placed 64 hold buffers; its route was stopped to free memory and was not finished.
+
+A first tree of this build, with the leaves repeated but fed from the tap net, put 16
+pipeline flops 107 to 125 ps late at SS; fed from the line they came within 13 ps of the mean
+at SS and FF. The build ran from the tree on, at 7 threads (tree 14.9, global route 7.9, detailed route
+46.2, repair 40.9, ECO 76.4 and final 10.5 minutes; the detailed route and ECO stage ran
+slower beside the two partition ECOs, which pushed the machine into swap). On this build the
+post-route hold steps found nothing to do: the repair stage ended at +13.4 ps of hold at FF,
+and the ECO stage slowed one cell and placed no hold buffer.
+
+.. list-table:: Top, sixth against seventh build, final layout, flow's extraction
+   :header-rows: 1
+
+   * - Figure
+     - Sixth build
+     - Seventh build
+   * - Setup at SS (ps)
+     - +37.5
+     - +35.0
+   * - Hold at FF (ps)
+     - -18.1
+     - +13.7
+   * - Partitions' registers against the top's mean, SS / TT / FF (ps)
+     - -24.2 / -60.3 / -81.3 (worst)
+     - +21.0 / -6.2 / -18.1 (worst)
+   * - Spread of the top's clk registers, SS / FF (ps)
+     - 114.8 / 87.4
+     - 96.6 / 57.1
+   * - Pins over a limit after the ECO stage
+     - 9
+     - 12
+   * - Cells / utilization
+     - 15,980 / 71.02%
+     - 15,869 / 71.02%
+   * - Route markers
+     - 0
+     - 0
+
+The twelve pins left over the slew limit (332 to 352 ps at SS) are the D and SETN pins of the
+four reset and flag synchronizers, all on the net of one tie-high cell, ``_15754_``, which
+spans the die; the ECO stage has no stronger tie cell. A tie cell for each synchronizer needs
+the top placed again. The layout picture is ``runs/vdsp_final.png``.
+
+The top's drop with the M8 and M9 mesh at the partitions' measured power (``make
+own-top-drop``: 27.78 mW a slice, 24.02 mW control) is 0.74% on VDD and 0.77% on VSS, within
+the top's 2.4% share. Scan shift (``scripts/scan_shift.py``) passed through all 44 chains of the
+top, the slice's 8 and control's 8.

@@ -115,10 +115,10 @@ to = ["cfg_addr", "cfg_wdata", "cfg_write"]
 reason = "the ring request's fields, held by the ring slave from before its request rises until the acknowledge; the configuration bridge loads them only on its start, in its idle state with the request through its two-stage synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["scan_en"]
+scheme = "static"
+from = ["por_n", "rst_n", "ring_rst_n", "pt_rst_n"]
 modes = ["shift"]
-reason = "the scan enable, which the tester moves in step with the three shift clocks, all at one period from one edge; the shift mode times it from clk's reference into every domain's scan enables as a single-period path"
+reason = "in test mode each reset synchronizer passes its reset pin straight through, and the tester holds every reset pin inactive for the whole of a shift, so no reset moves while the shift clocks run; scan_en itself is timed as a synchronous input of clk in shift mode"
 
 [[crossing]]
 scheme = "other"
