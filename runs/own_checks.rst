@@ -578,3 +578,47 @@ rules' resistance and each partition drawing the power that its sign-off run mea
 ``own-targets`` adds its figure to each partition's sign-off drop along each rail. The target
 check was seen to fail on a missing estimate, on a row it cannot read and on a missing rail.
 Neither has run on a layout yet: the top is still to be built on the ninth pass and run 17.
+
+On the seventh build
+--------------------
+
+The own checks ran on the slice's tenth pass, control's run 18 and the top's seventh build.
+The flat timing read netlists and SPEF extracted here from each level's final database
+(``make own-views OWN_INPUT=routed``, then ``make own-flat OWN_INPUT=routed OWN_JOBS=2``),
+since the top's sign-off, which writes the final views, had not ended.
+
+.. list-table:: Flat timing across the levels, worst slack (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, all paths
+     - Setup, across levels
+     - Hold, all paths
+     - Hold, across levels
+   * - func SS
+     - +15.8
+     - +34.0
+     - +5.0
+     - +5.0
+   * - func TT
+     - +190.0
+     - +190.0
+     - +9.4
+     - +12.4
+   * - func FF
+     - +274.3
+     - +278.5
+     - +6.0
+     - +6.6
+   * - shift SS
+     - +221.4
+     - +221.4
+     - +5.0
+     - +5.0
+
+The fifth build's one miss, -3.2 ps of hold at FF into a rotate input, is gone: the paths
+across the levels now keep +6.6 ps at FF. The shift mode at TT and FF is given below where it
+ended. Scan shift passed through every chain: 8 of the slice at 606 bits, 8 of control at 733
+and 44 of the top at 734. The top's drop with the mesh (``make own-top-drop``) is 0.74% on VDD
+and 0.77% on VSS at 27.78 mW a slice and 24.02 mW for control. ``make own-targets`` needs the
+top's sign-off reports and has not been run; ``own-reset-x`` was not run in this pass.

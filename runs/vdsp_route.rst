@@ -871,3 +871,22 @@ The top's drop with the M8 and M9 mesh at the partitions' measured power (``make
 own-top-drop``: 27.78 mW a slice, 24.02 mW control) is 0.74% on VDD and 0.77% on VSS, within
 the top's 2.4% share. Scan shift (``scripts/scan_shift.py``) passed through all 44 chains of the
 top, the slice's 8 and control's 8.
+
+Sign-off on the seventh build
+-----------------------------
+
+``signoff run signoff/vdsp.toml -j 4 --record`` ran alone on the final layout, apart from the
+own flat timing. It was stopped unfinished at the end of the session, 70 minutes in, while the
+routing, DRC and timing groups were still running. The groups that had reported::
+
+   PASS  lock, design, size, structure, equiv, rtl, bench (17 of 17), placement, coverage, gatesim (24 of 24), mutants
+   FAIL  crossings    13 of 15 items passed
+           fail unlisted/shift: 1083 crossings with no [[crossing]] entry: por_n (asynchronous) to u_control.por_n (clk), pt_rst_n (asynchronous) to pt_stage1_data[9] (pt_clk), ring_rst_n (asynchronous) to u_ring.held (ring_clk) and 2 more
+           fail other/scan_en: scan_en: matches no crossing that an earlier entry has not taken
+
+In test mode the reset synchronizers pass the reset pins straight through, so the shift mode
+sees every reset pin reach its registers unsynchronized. The tester holds the resets inactive
+through a shift, and they are now declared static in shift mode. The scan_en entry was left
+from before scan_en was timed in shift mode, where it is a synchronous input of clk, so it is
+removed. ``--only crossings`` then passed (15 of 15). Routing, DRC, LVS, macros, grid, power,
+ir, timing, clocks and electrical have not reported on this build.
