@@ -58,6 +58,42 @@ proc miss_drivers {pins} {
   return [dict values $drivers]
 }
 
+# Tie cells: synthesis leaves one tie-high for the set pins and first stages of all five reset
+# and flag synchronizers, whose net spans the die (12 pins at 332 to 352 ps of slew on the
+# seventh build), and a tie-low with no load. Each tied pin takes a tie cell of its own beside
+# it, and a tie cell with no load is removed. The new cells are legalized and routed with the
+# buffers below.
+proc split_ties {} {
+  set changed 0
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^TIE(HI|LO)x} $master -> level]} {
+      continue
+    }
+    set net [[$inst findITerm [string index $level 0]] getNet]
+    set loads [expr {$net eq "NULL" ? 0 : [$net getITermCount] + [$net getBTermCount] - 1}]
+    if {$loads == 0} {
+      puts "eco: tie cell [$inst getName] ($master) has no load and is removed"
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr changed
+    } elseif {$loads > 1} {
+      dict set masters $master [string index $level 0]
+    }
+  }
+  foreach {master port} $masters {
+    set count [llength [get_cells -hierarchical -filter "ref_name == $master"]]
+    repair_tie_fanout -separation 0.5 [get_lib_pins $master/$port]
+    incr changed [expr {[llength [get_cells -hierarchical -filter "ref_name == $master"]] - $count}]
+  }
+  return $changed
+}
+set ties_split [split_ties]
+puts "eco: $ties_split tie cells added or removed"
+
 set misses [electrical_misses]
 set misses_before [llength $misses]
 puts "eco: $misses_before pins over a limit"
@@ -175,7 +211,7 @@ puts "eco: $slowed cells slowed for hold, worst hold [format %.1f [sta::worst_sl
 # placement, and every other net on its extracted wires.
 set touched 0
 set markers 0
-if {[llength $misses]} {
+if {[llength $misses] || $ties_split} {
   foreach net [$block getNets] {
     $net clearGuides
   }
@@ -301,16 +337,20 @@ proc room_for {inst master} {
 
 # A driver that already has its SLVT flavour and still misses the slew limit after the route
 # (two strip inverters on the fourth build, 332 ps) takes its family's next size in place where
-# its row has room, and only its nets and those of its neighbours are routed again.
+# its row has room, and only its nets and those of its neighbours are routed again. Where the
+# row is full (a rotate input inverter on the eighth build, 330 ps), the resized cell alone is
+# legalized to the nearest free sites.
 set late_resized 0
 set misses [electrical_misses]
 if {[llength $misses]} {
   set before [net_pins]
+  set cells_before [placed_cells]
   foreach {layer adjustment} [list [join $signal_layers -] 0.25] {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
   set resized {}
+  set displaced 0
   foreach inst [miss_drivers $misses] {
     set master [stronger_master [[$inst getMaster] getName]]
     if {$master eq ""} {
@@ -318,14 +358,19 @@ if {[llength $misses]} {
       continue
     }
     set x [room_for $inst $master]
-    if {$x eq ""} {
-      puts "eco: no room beside [$inst getName] for [$master getName]"
-      continue
-    }
-    set y [lindex [$inst getLocation] 1]
     $inst swapMaster $master
-    $inst setLocation $x $y
+    if {$x eq ""} {
+      puts "eco: no room beside [$inst getName] for [$master getName], it is legalized alone"
+      incr displaced
+    } else {
+      $inst setLocation $x [lindex [$inst getLocation] 1]
+    }
     lappend resized $inst
+  }
+  if {$displaced} {
+    set locked [lock_unchanged $cells_before]
+    detailed_placement
+    unlock_cells $locked
   }
   set late_resized [llength $resized]
   if {$late_resized} {
@@ -333,7 +378,7 @@ if {[llength $misses]} {
     foreach inst $resized {
       incr unrouted [unroute_around $inst]
     }
-    puts "eco: $late_resized drivers resized in place, $unrouted nets to route again"
+    puts "eco: $late_resized drivers resized, $displaced of them moved, $unrouted nets to route again"
     set overflow [route_overflow -end_incremental -congestion_report_file $out/reports/5_5_eco_congestion.rpt]
     if {$overflow > 0} {
       error "eco: $overflow overflow after the resizing, see $out/reports/5_5_eco_congestion.rpt"
@@ -431,6 +476,7 @@ dict set figures hold_SS_ps [format %.1f [sta::worst_slack -min -corner SS]]
 dict set figures nets_rerouted $touched
 dict set figures late_resized $late_resized
 dict set figures hold_buffers $hold_buffers
+dict set figures ties_split $ties_split
 dict set figures electrical_before $misses_before
 dict set figures electrical_after $misses_after
 dict set figures drc_markers $markers
