@@ -622,3 +622,74 @@ ended. Scan shift passed through every chain: 8 of the slice at 606 bits, 8 of c
 and 44 of the top at 734. The top's drop with the mesh (``make own-top-drop``) is 0.74% on VDD
 and 0.77% on VSS at 27.78 mW a slice and 24.02 mW for control. ``make own-targets`` needs the
 top's sign-off reports and has not been run; ``own-reset-x`` was not run in this pass.
+
+On the eighth build
+-------------------
+
+The eighth build changed only the top's ECO stage, so the partitions' results above stand.
+``make own-reset-x`` passed (2,464 samples after the resets, none unknown, one ring answer).
+Scan shift passed through all 44 chains of the top at 734 bits (328 s). The top's drop with
+the mesh (``make own-top-drop``) is again 0.74% on VDD and 0.77% on VSS, at the power of
+control's new whole run (24.02 mW) and the slice's tenth pass (27.78 mW).
+
+The flat timing read sign-off's final netlists and SPEF of every level: the slice's tenth
+pass, control's new whole run and the top's eighth build (``make own-flat``). The func SS and
+TT runs read them from ``build/signoff/vdsp``. The other four read a copy of the same files,
+since the top's whole run was started again and empties its folder first, through the make
+rule with ``own_netlist`` and ``own_spef`` pointed at the copy. Every mode and corner passed.
+
+.. list-table:: Flat timing across the levels on sign-off's final views, worst slack (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, all paths
+     - Setup, across levels
+     - Hold, all paths
+     - Hold, across levels
+   * - func SS
+     - +15.8
+     - +36.6
+     - +5.0
+     - +5.0
+   * - func TT
+     - +189.9
+     - +189.9
+     - +9.4
+     - +12.3
+   * - func FF
+     - +278.5
+     - +278.5
+     - +1.4
+     - +6.6
+   * - shift SS
+     - +218.6
+     - +218.6
+     - +5.0
+     - +5.0
+   * - shift TT
+     - +426.1
+     - +426.1
+     - +9.4
+     - +12.3
+   * - shift FF
+     - +541.0
+     - +541.0
+     - +1.4
+     - +6.6
+
+The worst hold at FF, +1.4 ps, is the top's input ``scan_in[40]`` into the scan input of
+``rot_in_data[47]`` through two hold buffers, timed against the port's own input delay at
+the clock's insertion. On the seventh build's routed databases the worst hold at FF was +6.0 ps,
+inside the partitions.
+
+The targets (``make own-targets``) then read the three levels' final databases, the flat
+runs' clock arrivals and the sign-off reports. Every partition's port registers lie within
+the 58.8 ps limit of the top's mean at every corner (worst control, 54.3 ps at SS, 39.1 ps
+at FF), the channels are 11.66 to 11.99 um, and the drop along each rail is at most 0.929%
+on VDD and 0.961% on VSS (the slice's sign-off drop plus the top's with the mesh). Four
+checks fail, each listed in ``signoff/pending``::
+
+   targets: FAIL: lane_slice outline 152.604 x 126.360 um (1.208 to 1), frozen at 126.2 x 148.0 um (0.853 to 1)
+   targets: FAIL: control utilization 19.73% (cells, taps and SRAMs over the core), 51.0 to 54.0%
+   targets: FAIL: control outline 461.160 x 90.720 um (5.083 to 1), frozen at 408.3 x 32.4 um (12.602 to 1)
+   targets: FAIL: vdsp outline 646.056 x 266.490 um (2.424 to 1), frozen at 539.8 x 226.5 um (2.383 to 1)

@@ -134,3 +134,4 @@ vdsp_route,vdsp,6_final,37.5,0.0,-18.1,,0,2088.1,71.02,15980,2026-12-24,2963719
 eco,control,eco_final,9.7,0.0,3.4,,0,,,,2026-12-24,957f13f
 eco,lane_slice,eco_final,-0.7,-0.7,6.0,,0,,,,2026-12-24,219f34f
 vdsp_route,vdsp,6_final,35.0,0.0,13.7,,0,2082.4,71.02,15869,2026-12-24,54f2bbb
+vdsp_route,vdsp,6_final,44.5,0.0,12.7,,0,2083.0,71.02,15882,2026-12-25,e882551

@@ -59,3 +59,21 @@ lane_slice_eco_a,setup_slack_ns,0.015075
 lane_slice_eco_a,synth_cells,44678
 lane_slice_eco_a,timed_endpoints,22773
 lane_slice_eco_a,wire_length_um,291323
+vdsp,bench_fma_per_cycle,24
+vdsp,bench_lanes,24
+vdsp,bench_load_bits_per_cycle,432
+vdsp,cell_area_um2,2083.02
+vdsp,core_area_um2,170772
+vdsp,die_area_um2,172167
+vdsp,excepted_endpoints,2562
+vdsp,exceptions,16
+vdsp,fma_per_lane_cycle,1
+vdsp,hold_slack_ns,0.012697
+vdsp,load_bits_per_lane_cycle,18
+vdsp,max_delays_ns,1.176
+vdsp,period_ns,1.176
+vdsp,power_mw,146.859
+vdsp,setup_slack_ns,0.044494
+vdsp,synth_cells,8869
+vdsp,timed_endpoints,11518
+vdsp,wire_length_um,442325

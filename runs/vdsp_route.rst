@@ -890,3 +890,88 @@ through a shift, and they are now declared static in shift mode. The scan_en ent
 from before scan_en was timed in shift mode, where it is a synchronous input of clk, so it is
 removed. ``--only crossings`` then passed (15 of 15). Routing, DRC, LVS, macros, grid, power,
 ir, timing, clocks and electrical have not reported on this build.
+
+A run of the remaining groups on a copy of the seventh build's final files (``--only`` with
+lock, routing, grid, LVS, the timing group, ir, power, macros and levels, 82 minutes at
+``-j 4``, beside the eighth build's ECO stage) gave::
+
+   PASS  grid, lvs (7 of 7), slack (36 of 36), corners, parasitics, power, macros, clocks (22 of 22), constrained, exceptions, sdc, ir, routing
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/FF: 12 pins over; worst u_core_reset.stage1$_DFF_PN0_/SETN 0.3523 ns (at most 0.32)
+   FAIL  levels       1 of 2 items passed
+           fail control: build/signoff/control/report.json says FAIL
+
+Clocks and LVS now pass on the top: the repeated pipeline leaves and the partitions' own
+output drivers cured the fifth build's failures. Electrical failed on the tie-high net alone.
+The levels check reads each partition's last whole run, and control's had failed on the
+removed pending row, so control's whole run was made again.
+
+Eighth build: a tie cell for each tied pin
+------------------------------------------
+
+The ECO stage now gives every tied pin a tie cell of its own beside it (``repair_tie_fanout``
+on the routed database), removes the tie-low cell that had no load, and legalizes and routes
+them with its buffers in its full route (commit ``e882551``). That route left one rotate input
+inverter, ``_08512_`` into slice 0's ``rot_in_data[44]``, at 330 ps of slew. Its row had no
+room for the next size, which the stage used to pass over, so the resized cell is now
+legalized alone and its nets and its neighbours' are routed again (33 nets, 23 minutes of
+detailed route). The build ran from the ECO stage on, at 7 threads (ECO 72.3 and final 10.5
+minutes).
+
+.. list-table:: Top, seventh against eighth build, final layout, flow's extraction
+   :header-rows: 1
+
+   * - Figure
+     - Seventh build
+     - Eighth build
+   * - Setup at SS (ps)
+     - +35.0
+     - +44.5
+   * - Hold at FF (ps)
+     - +13.7
+     - +12.7
+   * - Partitions' registers against the top's mean, SS / TT / FF (ps)
+     - +21.0 / -6.2 / -18.1
+     - +18.8 / -8.5 / -20.4
+   * - Spread of the top's clk registers, SS / FF (ps)
+     - 96.6 / 57.1
+     - 99.4 / 59.4
+   * - Pins over a limit after the ECO stage
+     - 12
+     - 0
+   * - Tie cells
+     - 2
+     - 15
+   * - Cells / utilization / SLVT
+     - 15,869 / 71.02% / 26.57%
+     - 15,882 / 71.02% / 26.53%
+   * - Route markers
+     - 0
+     - 0
+
+Sign-off on the eighth build
+----------------------------
+
+Control's whole run was made again first (``signoff run signoff/control.toml -j 4 --record``,
+run 18 unchanged): SIGNOFF PASS, 27 checks passed, setup +12.6 ps and hold +3.3 ps, the same
+figures as before. The top's first whole run on the eighth build (``-j 8``) passed lock,
+design, size, structure, equiv, bench, rtl, coverage, placement, gatesim, grid, mutants and
+macros, and failed LVS on the pending row alone::
+
+   FAIL  lvs          7 of 8 items passed, 2884 s
+           fail pending/*: nothing fails under the pending row vdsp:lvs: remove the row
+
+The rows ``vdsp:lvs`` and ``vdsp:clocks``, which the seventh build had already passed, were
+removed, and the run was stopped at 62 minutes and started again (``-j 10``), since a stale
+row fails the whole run.
+
+The second run ended in 87 minutes::
+
+   PASS  lvs (7 of 7), parasitics, electrical (13 of 13), slack (36 of 36), corners, clocks (22 of 22), constrained, exceptions, sdc, power, macros, ir, routing
+   PASS  drc          3 of 3 items passed, 5230 s
+           note: the deck ran on 351 of the die's 1755 windows; --seed draws others
+   PASS  levels       2 of 2 items passed
+   SIGNOFF PASS vdsp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +44.5 ps and hold +12.7 ps, power 146.86 mW, and sign-off's own drop for the top
+without the bump mesh is 0.822% on VDD and 0.847% on VSS.

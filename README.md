@@ -19,7 +19,7 @@ The machine, its encoding, latencies and physical plan are in
 ## Targets and results
 
 Figures come from the runs named beside them, recorded in `runs/runs.csv`
-with the commit they were made on (up to `fce5e04`; the latest partition runs are `lane_slice_route` tenth pass and `control_route` run 18, made with the slew stage of commit `61b7e7d` and signed off at `957f13f`; the ECOs in `eco` at `957f13f` and `219f34f`; the latest top run is `vdsp_route` seventh build on the tenth pass's and run 18's views, at `4bbc301`). Placement figures are at
+with the commit they were made on (up to `e882551`; the latest partition runs are `lane_slice_route` tenth pass and `control_route` run 18, made with the slew stage of commit `61b7e7d` and signed off at `957f13f` and `e882551`; the ECOs in `eco` at `957f13f` and `219f34f`; the latest top run is `vdsp_route` eighth build on the tenth pass's and run 18's views, at `e882551`). Placement figures are at
 SS with scan flops, clock gates, 5% OCV and 35 ps uncertainty, ideal clocks
 and estimated wires. Routed figures use extracted parasitics. Every figure
 that rests on the SRAMs' typical-only timing, or on a partition's view, is an
@@ -35,19 +35,19 @@ estimate.
 | Lane slice setup slack after placement | -59 ps | -6.5 ps (fourth pass, slice reshaped to 152.3 x 125.8 um) | `lane_slice_route` |
 | Lane slice setup slack, routed | sign-off at 0 | tenth pass, final layout: +15.8 ps between registers and hold +6.0 ps extracted; no route markers; sign-off: SIGNOFF PASS, setup +15.8 ps at SS and hold +6.0 ps at FF in both modes | `lane_slice_route` tenth pass |
 | Control setup slack after placement | -59 ps | -26.2 ps from `scan_en` with ideal clocks, -3.1 ps between registers (upright memories, run 11) | `control_route` |
-| Control setup slack, routed | sign-off at 0 | run 18, final layout: +16.1 ps between registers and hold +3.4 ps extracted (+9.7 ps overall), routed clean; sign-off: setup +12.6 ps at SS and hold +3.3 ps at FF, every check passed (the whole run failed only on the removed pending row of run 17's slew pin, and the electrical check then passed alone) | `control_route` run 18 |
-| Top setup slack after global route | sign-off at 0 | seventh build, on the tenth pass's and run 18's views: +40.2 ps, hold +5.1 ps, no overflow | `vdsp_route` seventh build |
-| Top setup slack, routed | sign-off at 0 | seventh build, final layout on the tenth pass's and run 18's views: +35.0 ps at SS and hold +13.7 ps at FF extracted, no route markers; 12 pins of one tie-high net across the die over the slew limit (332 to 352 ps); flat timing across the levels on the routed databases: setup +15.8 ps at SS, hold +5.0 ps at SS and +9.4 ps at TT in the functional mode (FF and shift below); sign-off: see the last row | `vdsp_route` seventh build, `own_checks` |
+| Control setup slack, routed | sign-off at 0 | run 18, final layout: +16.1 ps between registers and hold +3.4 ps extracted (+9.7 ps overall), routed clean; sign-off: SIGNOFF PASS, setup +12.6 ps at SS and hold +3.3 ps at FF | `control_route` run 18, `vdsp_route` |
+| Top setup slack after global route | sign-off at 0 | seventh and eighth build, on the tenth pass's and run 18's views: +40.2 ps, hold +5.1 ps, no overflow | `vdsp_route` seventh build |
+| Top setup slack, routed | sign-off at 0 | eighth build, final layout on the tenth pass's and run 18's views: +44.5 ps at SS and hold +12.7 ps at FF, no route marker, no pin over a limit; sign-off: SIGNOFF PASS, setup +44.5 ps and hold +12.7 ps; flat timing across the levels on sign-off's final views: every mode passed at SS, TT and FF, setup +15.8 ps at SS and hold +1.4 ps at FF (a `scan_in` port), +6.6 ps across the levels | `vdsp_route` eighth build, `own_checks` |
 | Lane slice utilization | 47% | 47.0% after global route | `lane_slice_route` |
-| Control utilization | 54% | 19.75% on run 16's final layout, missed: its height is set by the upright instruction memories | `control_route` run 16 |
-| SLVT share of cells | at most 35% | slice 13.4% (tenth pass), control 8.8% (run 18), top 26.6% (seventh build), on the final layouts | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Clock skew at SS / FF | | on the extracted final layouts: slice 41.0 / 29.2 ps (tenth pass), control 65.7 / 51.2 ps (run 18); top `clk` 96.6 / 57.1 ps over its own registers (seventh build) | `lane_slice_route` tenth pass, `control_route` run 18, `vdsp_route` seventh build |
-| Partitions' registers against the top's mean clock | at most 58.8 ps (5% of the core period) | seventh build, final layout, from the flow's tree report: +21.0 ps at SS, -6.2 ps at TT, -18.1 ps at FF (worst; sixth build -81.3 ps at FF); the own check across the levels has not been run on it | `vdsp_route` seventh build |
-| Outline | about 2.5 to 1 | 646.1 x 266.5 um (2.42 to 1), the top's final layout on the routed partitions' outlines (specification, Floorplan) | `vdsp_route` seventh build |
+| Control utilization | 54% | 19.73% on run 18's final layout (`make own-targets`), missed: its height is set by the upright instruction memories | `control_route` run 18, `own_checks` |
+| SLVT share of cells | at most 35% | slice 13.4% (tenth pass), control 8.8% (run 18), top 26.5% (eighth build), on the final layouts | `lane_slice_route`, `control_route`, `vdsp_route` |
+| Clock skew at SS / FF | | on the extracted final layouts: slice 41.0 / 29.2 ps (tenth pass), control 65.7 / 51.2 ps (run 18); top `clk` 99.4 / 59.4 ps over its own registers (eighth build) | `lane_slice_route` tenth pass, `control_route` run 18, `vdsp_route` eighth build |
+| Partitions' registers against the top's mean clock | at most 58.8 ps (5% of the core period) | eighth build, flat timing on sign-off's final views (`make own-targets`): worst control, 54.3 ps at SS, 27.8 ps at TT and 39.1 ps at FF; the slices within 31.5 ps; sign-off's clocks check passed | `own_checks`, `vdsp_route` eighth build |
+| Outline | about 2.5 to 1 | 646.1 x 266.5 um (2.42 to 1) on the routed partitions' outlines, missed against the outline frozen with the RTL (539.8 x 226.5 um), as are the slice's and control's (listed in `signoff/pending`) | `vdsp_route` eighth build, `own_checks` |
 | Channels between partitions | at most 12 um | 11.88, 11.88, 11.88; north 11.88 | top trial floorplan |
-| Static IR drop | 3% a rail in all; shares 0.6% a partition, 2.4% top | partitions by sign-off's ir check: slice 0.19% on VDD and VSS (tenth pass), control 0.16% on VDD and 0.14% on VSS (run 18); top: the project's own estimate with the M8 and M9 bump mesh at the partitions' measured power (`make own-top-drop`, `scripts/own/top_drop.tcl`), 0.74% on VDD and 0.77% on VSS on the seventh build, so about 0.93% and 0.96% along each rail with a slice's drop added; `make own-targets`, which makes that sum, has not been run on it, and sign-off's own ir figure for the top is not yet read | `lane_slice_route` tenth pass, `control_route` run 18, `vdsp_route` seventh build |
-| Placed cells | about 139,000 | about 236,000 (4 x 46,550 + 34,507 + 15,869 top, on the final layouts), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Whole sign-off at every level | SIGNOFF PASS | slice (tenth pass): SIGNOFF PASS; control (run 18): every check passed over a whole run and a run of the electrical check alone after its pending row's removal; ECO A and ECO B: SIGNOFF PASS each; top: no whole run has ended; on the seventh build the run was stopped unfinished after the bench, equivalence, gate-level, coverage and mutant checks had passed and crossings had failed in shift mode (since mended and passed alone) | `lane_slice_route` tenth pass, `control_route` run 18, `eco`, `vdsp_route` |
+| Static IR drop | 3% a rail in all; shares 0.6% a partition, 2.4% top | partitions by sign-off's ir check: slice 0.19% on VDD and VSS (tenth pass), control 0.16% on VDD and 0.14% on VSS (run 18); top: sign-off's ir check 0.82% / 0.85% without the bump mesh, and the project's own estimate with the M8 and M9 mesh at the partitions' measured power (`make own-top-drop`) 0.74% / 0.77%; along each rail at most 0.93% on VDD and 0.96% on VSS (`make own-targets`) | `lane_slice_route` tenth pass, `control_route` run 18, `vdsp_route` eighth build, `own_checks` |
+| Placed cells | about 139,000 | about 236,000 (4 x 46,550 + 34,507 + 15,882 top, on the final layouts), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
+| Whole sign-off at every level | SIGNOFF PASS | slice (tenth pass), control (run 18), top (eighth build), ECO A and ECO B: SIGNOFF PASS each; `make signoff` has not yet run in one pass | `lane_slice_route` tenth pass, `control_route` run 18, `vdsp_route` eighth build, `eco` |
 
 ## Status
 
@@ -73,14 +73,15 @@ or constant outputs on one net, which the top's LVS read as shorts: a moved
 constant port gets a tie cell of its own, and the final stage renames a net
 that keeps the moved port's name. A slew stage on the routed wires (`flow/common/slew.tcl`) now swaps or
 splits every net near the slew limit on the extraction and routes the
-changed nets again. The slice's tenth pass is signed off (SIGNOFF PASS).
-Control's run 18 passed every check of sign-off, over a whole run that
-failed only on the pending row of run 17's slew pin and a run of the
-electrical check alone after that row's removal.
+changed nets again. The slice's tenth pass and control's run 18 are signed off (SIGNOFF PASS).
 
-The top's flow now gives the 40 scan output pipeline flops clock leaves of
-their own (the fifth build's clocks check failed on them) and repairs hold to
-16 ps after routing, for the fixed clock insertion of the partitions' views.
+The top's flow gives the 40 scan output pipeline flops clock leaves of
+their own and repairs hold after routing, for the fixed clock insertion of
+the partitions' views. Its ECO stage gives every tied pin a tie cell of its
+own. The eighth build on the tenth pass's and run 18's views is signed off
+(SIGNOFF PASS), and the project's own checks pass on it but for the outlines
+and control's utilization, which miss the plan.
+
 ECO A and ECO B are RTL and test patches applied to a copy (`eco/`, `make
 eco-bench ECO=a`) and scripts on the partitions' final databases (`make
 eco-layout ECO=a`, `make eco-signoff ECO=a`). ECO B adds 6 cells to control's
@@ -95,10 +96,10 @@ off as well (SIGNOFF PASS, `eco`).
 | RTL and bench | complete; frozen at `6daaf05`, then two lane slice mends with their failing case `idle_moves` (commit `a8926ec`) |
 | Mutants and coverage | in CI; control's last survivor is caught by the control unit bench, run as an extra bench, but survives the top-level bench alone, which is what counts at a release (listed in `signoff/pending`) |
 | Lane slice | tenth pass (commit `61b7e7d` scripts): routed clean, +15.8 ps between registers and hold +6.0 ps, final layout, GDS and views; SIGNOFF PASS |
-| Control | run 18 (commit `61b7e7d` scripts): routed clean, +16.1 ps between registers and hold +3.4 ps, no pin over the slew limit, final layout, GDS and views; every sign-off check passed (whole run, then electrical alone without the removed row) |
-| Top | seventh build on the tenth pass's and run 18's views (commit `4bbc301` scripts): GDS with no route marker, setup +35.0 ps, hold +13.7 ps at FF, partitions' registers within 21 ps of the top's mean at every corner; 12 pins of one tie-high net over the slew limit; the whole sign-off run was stopped unfinished at the end of a session, and its groups that ended are in `vdsp_route` |
-| Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); on the seventh build and the present partitions, from their routed databases: flat timing passed in the functional mode at SS, TT and FF and in shift mode at SS (shift at TT and FF unfinished), scan shift passed through all 60 chains, and the top's drop with the mesh is 0.74% / 0.77%; `own-targets` and `own-reset-x` not run |
-| Whole sign-off | slice signed off on the tenth pass, control's checks all passed on run 18, ECO B signed off (see the targets table); top open; `make signoff` has not yet run in one pass |
+| Control | run 18 (commit `61b7e7d` scripts): routed clean, +16.1 ps between registers and hold +3.4 ps, no pin over the slew limit, final layout, GDS and views; SIGNOFF PASS |
+| Top | eighth build on the tenth pass's and run 18's views (commit `e882551` scripts): GDS with no route marker and no pin over a limit, setup +44.5 ps, hold +12.7 ps at FF; SIGNOFF PASS |
+| Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); on the eighth build and the present partitions: reset simulation, scan shift through all 60 chains, flat timing in both modes at SS, TT and FF on sign-off's final views, port clocks, channels and the drop along each rail pass; the outlines of all three levels and control's utilization fail against the plan (listed in `signoff/pending`) |
+| Whole sign-off | SIGNOFF PASS at every level (slice tenth pass, control run 18, top eighth build) and for ECO A and ECO B; `make signoff` has not yet run in one pass |
 | ECO A and ECO B | both signed off (SIGNOFF PASS): ECO B adds 6 cells to control's run 18, ECO A 366 cells and 164 threshold swaps to the slice's tenth pass; neither moves a cell of the start (`eco`); the top has not been built on the ECO views |
 
 ## Using the repository
