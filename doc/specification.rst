@@ -321,7 +321,9 @@ Multiply-add
 Every operation rounds once, to nearest with ties to even, as a fused
 multiply-add. Subnormal numbers are kept. Any NaN result is the quiet NaN
 ``0x7E00``. An exact zero sum is +0, except that two zero terms of negative
-sign give -0. Overflow gives infinity of the right sign. The products below
+sign give -0. Overflow gives infinity of the right sign. After ECO A, an
+overflow of finite operands gives plus or minus 65504 instead, with the sign
+of the result, and an infinite operand still gives infinity. The products below
 are exact, and where a row has no addend the addend is -0, so that the product
 alone is rounded.
 
