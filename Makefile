@@ -8,3 +8,4 @@ include checks.mk
 -include flow/top.mk
 include flow/own_checks.mk
 include eco/eco.mk
+include eco/top.mk

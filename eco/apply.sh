@@ -14,9 +14,17 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 case $name in
   a) cases_options="--saturate" ;;
   b) cases_options="--load-limit 3" ;;
+  ab) cases_options="--saturate --load-limit 3" ;;
   *) echo "eco/apply.sh: no ECO named $name" >&2; exit 2 ;;
 esac
-patches=$(ls "$root/eco/$name"/*.patch 2>/dev/null || true)
+
+# The revision with both ECOs takes ECO A's patches, ECO B's RTL patch and ECO B's bench and
+# cases as written against ECO A's.
+if [ "$name" = ab ]; then
+  patches="$root/eco/a/rtl.patch $root/eco/a/tests.patch $root/eco/b/rtl.patch $root/eco/ab/tests.patch"
+else
+  patches=$(ls "$root/eco/$name"/*.patch 2>/dev/null || true)
+fi
 if [ -z "$patches" ]; then
   echo "eco/apply.sh: no patch in eco/$name" >&2
   exit 1
@@ -40,9 +48,10 @@ ln -s ../build "$dest/build"
 # Apply the patches in name order. The ceiling keeps git from finding a repository above the
 # copy, where it would take the paths as that repository's and skip them.
 for patch in $patches; do
-  echo "eco $name: applying eco/$name/$(basename "$patch")"
+  named=eco/$(basename "$(dirname "$patch")")/$(basename "$patch")
+  echo "eco $name: applying $named"
   if ! (cd "$dest" && GIT_CEILING_DIRECTORIES=$(dirname "$dest") git apply --verbose "$patch" 2>&1); then
-    echo "eco $name: eco/$name/$(basename "$patch") does not apply to the frozen sources" >&2
+    echo "eco $name: $named does not apply" >&2
     exit 1
   fi
 done

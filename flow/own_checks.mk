@@ -7,15 +7,33 @@ OWN_MODES := func shift
 OWN_JOBS ?= 2
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: own-checks own-signoff own-reset-x own-scan-shift own-flat own-targets own-top-drop own-views own-scan-in-proof
+.PHONY: own-checks own-signoff own-eco-checks own-reset-x own-scan-shift own-flat own-targets own-top-drop own-views own-scan-in-proof
 
 # Inputs of the flat timing and the target checks:
 #   final   the final netlists and the SPEF that sign-off writes for each level (the default)
 #   routed  netlists and SPEF extracted here from build/LEVEL/6_final.odb (make own-views)
 #   placed  netlists and estimated SPEF from build/LEVEL/4_3_place.odb (make own-views), with
 #           ideal clocks, so that every slack is an estimate and no clock arrival is measured
+#
+# With OWN_INPUT=final, OWN_REVISION=eco_ab times the top with both ECOs: the SPEF of its sign-off
+# run and of the ECO layouts' runs, and the netlists that the layouts' scripts wrote, which equal
+# those that sign-off exports from the same databases. The flat timing goes under
+# build/own_checks/eco_ab.
 OWN_INPUT ?= final
-ifeq ($(OWN_INPUT),final)
+OWN_REVISION ?= frozen
+ifeq ($(OWN_REVISION),eco_ab)
+own_run = $(1)$(if $(filter lane_slice,$(1)),_eco_a)$(if $(filter control,$(1)),_eco_b)$(if $(filter vdsp,$(1)),_eco_ab)
+own_layout = $(if $(filter vdsp,$(1)),build/vdsp,build/$(call own_run,$(1)))
+OWN_FLAT := $(OWN)/eco_ab/flat
+else ifeq ($(OWN_REVISION),frozen)
+OWN_FLAT := $(OWN)/flat
+else
+$(error OWN_REVISION is frozen or eco_ab, not $(OWN_REVISION))
+endif
+ifeq ($(OWN_INPUT)-$(OWN_REVISION),final-eco_ab)
+own_netlist = $(call own_layout,$(1))/6_final.v
+own_spef = build/signoff/$(call own_run,$(1))/parasitics/$(2).spef
+else ifeq ($(OWN_INPUT),final)
 own_netlist = build/signoff/$(1)/layout/final.v
 own_spef = build/signoff/$(1)/parasitics/$(2).spef
 else
@@ -57,7 +75,7 @@ $(own_flat_runs): own-flat-%:
 	  --netlist $(call own_netlist,control) --spef vdsp=$(call own_spef,vdsp,$(own_corner)) \
 	  $(foreach slice,0 1 2 3,--spef u_slice$(slice)=$(call own_spef,lane_slice,$(own_corner))) \
 	  --spef u_control=$(call own_spef,control,$(own_corner)) $(OWN_CLOCKS) \
-	  $(if $(filter func,$(own_mode)),--port-clocks $(OWN)/flat/$*/port_clocks.tsv) --out $(OWN)/flat/$*
+	  $(if $(filter func,$(own_mode)),--port-clocks $(OWN_FLAT)/$*/port_clocks.tsv) --out $(OWN_FLAT)/$*
 
 # The top's static drop with the bump mesh on M8 and M9, at the partitions' power that their
 # sign-off runs measured. Sign-off's own figure for the top uses the kit's resistances, which
@@ -74,7 +92,7 @@ own-top-drop: build/kit/copied
 own-targets:
 	$(OWN_PYTHON) scripts/own/targets.py --slice $(call OWN_DATABASE,lane_slice) \
 	  --control $(call OWN_DATABASE,control) --top $(call OWN_DATABASE,vdsp) \
-	  --port-clocks $(foreach corner,$(OWN_CORNERS),$(OWN)/flat/func-$(corner)/port_clocks.tsv) \
+	  --port-clocks $(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/func-$(corner)/port_clocks.tsv) \
 	  --reports build/signoff --top-drop $(OWN)/top_drop/drop.tsv
 
 # The top's functional exception on scan_in, proven on one level's database alone: with the
@@ -103,7 +121,21 @@ own-checks:
 	done; \
 	[ $$status = 0 ] && echo "own-checks: all passed" || { echo "own-checks: some failed"; exit 1; }
 
+# The checks that the ECOs can change, on the ECO layouts and the top that carries them: scan
+# shift through every chain of each ECO layout, and flat timing on the sign-off runs' views.
+ECO_SCAN_LAYOUTS := lane_slice:build/lane_slice_eco_a control:build/control_eco_b
+own-eco-checks:
+	@status=0; for pair in $(ECO_SCAN_LAYOUTS); do \
+	  level=$${pair%%:*}; layout=$${pair#*:}; \
+	  python3 scripts/scan_shift.py $$level --db $$layout/6_final.odb --work $(OWN)/eco_ab/scan_shift/$$level \
+	    || status=1; \
+	done; \
+	$(OWN_MAKE) own-flat OWN_INPUT=final OWN_REVISION=eco_ab || status=1; \
+	exit $$status
+
 # After the back end and the sign-off runs of every level, make signoff ends with these checks
 # on the final products.
 own-signoff:
-	@$(OWN_MAKE) own-checks OWN_INPUT=final
+	@status=0; $(OWN_MAKE) own-checks OWN_INPUT=final || status=1; \
+	$(OWN_MAKE) own-eco-checks || status=1; \
+	exit $$status

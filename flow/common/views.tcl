@@ -11,6 +11,11 @@ if {$view eq "lef"} {
 }
 source flow/common/open.tcl
 source flow/common/netlist.tcl
+
+# The database folder is the level's own unless VIEW_SOURCE names another, such as a layout ECO's.
+if {[info exists ::env(VIEW_SOURCE)]} {
+  set out $::env(VIEW_SOURCE)
+}
 open_stage 6_final
 set views $out/views
 file mkdir $views
