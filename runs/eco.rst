@@ -104,3 +104,46 @@ of twelve, so ``fma_saturate`` now runs at the end of ``isa``.
 Setup is +15.1 ps at SS and hold +6.0 ps at FF in sign-off, at 27.8 mW and 5,928.4 um2 of
 cells (5,891.3 um2 on the tenth pass). The frozen check passed on all six items, and the
 equivalence to the patched copy's synthesis passed.
+
+The top with both ECOs
+----------------------
+
+ECO A and ECO B keep each partition's ports, pins, outline and clock tree, so the top's netlist
+and layout do not change: the eighth build carries both ECO layouts as it stands. ``make
+eco-top-gds`` (commit ``a54a273``) writes the ECO layouts' views, one session a corner, checks
+that their abstracts equal those that the eighth build was built with (they do, byte for
+byte), and merges the eighth build's final DEF with the ECO layouts' GDS. The revision's RTL,
+bench and cases come from one copy with both ECOs applied (``make eco-top-source``): ECO A's
+patches, ECO B's RTL patch, and ECO B's bench and case changes written against ECO A's
+(``eco/ab/tests.patch``), since ``eco/b/tests.patch`` does not apply on top of ECO A's.
+
+The ECO views differ from the frozen ones by at most 5.7 ps in any table entry (the setup
+constraint of the slice's ``mv_dst[1]`` at SS), 2.7 ps in a hold constraint, and 0.11 ps in
+control's, so the top was not repaired again.
+
+``signoff run signoff/vdsp_eco_ab.toml -j 10 --record``, whose levels check reads the runs
+``lane_slice_eco_a`` and ``control_eco_b`` above::
+
+   SIGNOFF PASS vdsp_eco_ab: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: The top's sign-off, eighth build on the frozen and on the ECO partitions
+   :header-rows: 1
+
+   * - Figure
+     - ``vdsp``
+     - ``vdsp_eco_ab``
+   * - Setup at SS (ps)
+     - +44.5
+     - +44.0
+   * - Hold at FF (ps)
+     - +12.7
+     - +12.7
+   * - Power (mW)
+     - 146.86
+     - 146.89
+   * - Static drop, sign-off's ir check (%)
+     - 0.85
+     - 0.85
+   * - Clock skew (ps)
+     - 99.4
+     - 99.4

@@ -693,3 +693,66 @@ checks fail, each listed in ``signoff/pending``::
    targets: FAIL: control utilization 19.73% (cells, taps and SRAMs over the core), 51.0 to 54.0%
    targets: FAIL: control outline 461.160 x 90.720 um (5.083 to 1), frozen at 408.3 x 32.4 um (12.602 to 1)
    targets: FAIL: vdsp outline 646.056 x 266.490 um (2.424 to 1), frozen at 539.8 x 226.5 um (2.383 to 1)
+
+On the top with both ECOs
+-------------------------
+
+The top with both ECOs (``vdsp_eco_ab``, see the ECO record) keeps the eighth build's layout
+and takes the ECO layouts in its partitions, so the checks that the ECOs can change were run
+again on it. Scan shift through the ECO layouts (``make own-eco-checks``) passed on all eight
+chains of each: the slice's ECO A layout at 606 bits, 4,311 scan flops and 63 lockup latches
+(98 s), and control's ECO B layout at 733 bits, 5,280 scan flops and 73 lockup latches (95 s).
+The top's own 44 chains are those of the eighth build, which passed above.
+
+The flat timing (``make own-flat OWN_REVISION=eco_ab``, commit ``a54a273``) read the SPEF of
+the sign-off runs ``vdsp_eco_ab``, ``lane_slice_eco_a`` and ``control_eco_b``, and the netlists
+that the ECO layouts' scripts and the top's flow wrote. These equal the netlists that sign-off
+exports from the same databases: control's ECO B netlist and sign-off's export compare equal
+but for the header, and so do the slice's tenth pass and its export. The slice's ECO A
+sign-off folder no longer holds its exported netlist. Every mode and corner passed.
+
+.. list-table:: Flat timing of the top with both ECOs, worst slack (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, all paths
+     - Setup, across levels
+     - Hold, all paths
+     - Hold, across levels
+   * - func SS
+     - +15.1
+     - +36.4
+     - +5.1
+     - +5.1
+   * - func TT
+     - +189.7
+     - +189.7
+     - +9.4
+     - +12.4
+   * - func FF
+     - +278.3
+     - +278.3
+     - +1.6
+     - +6.8
+   * - shift SS
+     - +218.6
+     - +218.6
+     - +5.1
+     - +5.1
+   * - shift TT
+     - +426.0
+     - +426.0
+     - +9.4
+     - +12.4
+   * - shift FF
+     - +540.8
+     - +540.8
+     - +1.6
+     - +6.8
+
+Setup at SS is ECO A's +15.1 ps inside the slices, on a path into ``c_inf`` of lane 0, as in
+the slice's own sign-off run. The worst hold at FF, +1.6 ps, is again the top's input
+``scan_in[40]`` into ``rot_in_data[47]``. The
+target checks (``make own-targets``) were not run on this revision: they read each level's
+own database and sign-off folder by the level's name, and the outlines, utilization and
+channels that they judge are the eighth build's and the partitions' as above.

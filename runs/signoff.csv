@@ -77,3 +77,21 @@ vdsp,setup_slack_ns,0.044494
 vdsp,synth_cells,8869
 vdsp,timed_endpoints,11518
 vdsp,wire_length_um,442325
+vdsp_eco_ab,bench_fma_per_cycle,24
+vdsp_eco_ab,bench_lanes,24
+vdsp_eco_ab,bench_load_bits_per_cycle,432
+vdsp_eco_ab,cell_area_um2,2083.02
+vdsp_eco_ab,core_area_um2,170772
+vdsp_eco_ab,die_area_um2,172167
+vdsp_eco_ab,excepted_endpoints,2562
+vdsp_eco_ab,exceptions,16
+vdsp_eco_ab,fma_per_lane_cycle,1
+vdsp_eco_ab,hold_slack_ns,0.012697
+vdsp_eco_ab,load_bits_per_lane_cycle,18
+vdsp_eco_ab,max_delays_ns,1.176
+vdsp_eco_ab,period_ns,1.176
+vdsp_eco_ab,power_mw,146.893
+vdsp_eco_ab,setup_slack_ns,0.04401
+vdsp_eco_ab,synth_cells,8869
+vdsp_eco_ab,timed_endpoints,11518
+vdsp_eco_ab,wire_length_um,442325

@@ -19,7 +19,7 @@ The machine, its encoding, latencies and physical plan are in
 ## Targets and results
 
 Figures come from the runs named beside them, recorded in `runs/runs.csv`
-with the commit they were made on (up to `e882551`; the latest partition runs are `lane_slice_route` tenth pass and `control_route` run 18, made with the slew stage of commit `61b7e7d` and signed off at `957f13f` and `e882551`; the ECOs in `eco` at `957f13f` and `219f34f`; the latest top run is `vdsp_route` eighth build on the tenth pass's and run 18's views, at `e882551`). Placement figures are at
+with the commit they were made on (up to `a54a273`; the latest partition runs are `lane_slice_route` tenth pass and `control_route` run 18, made with the slew stage of commit `61b7e7d` and signed off at `957f13f` and `e882551`; the ECOs in `eco` at `957f13f` and `219f34f`; the latest top run is `vdsp_route` eighth build on the tenth pass's and run 18's views, at `e882551`, signed off again with both ECO layouts in it as `vdsp_eco_ab` at `a54a273`). Placement figures are at
 SS with scan flops, clock gates, 5% OCV and 35 ps uncertainty, ideal clocks
 and estimated wires. Routed figures use extracted parasitics. Every figure
 that rests on the SRAMs' typical-only timing, or on a partition's view, is an
@@ -47,7 +47,7 @@ estimate.
 | Channels between partitions | at most 12 um | 11.88, 11.88, 11.88; north 11.88 | top trial floorplan |
 | Static IR drop | 3% a rail in all; shares 0.6% a partition, 2.4% top | partitions by sign-off's ir check: slice 0.19% on VDD and VSS (tenth pass), control 0.16% on VDD and 0.14% on VSS (run 18); top: sign-off's ir check 0.82% / 0.85% without the bump mesh, and the project's own estimate with the M8 and M9 mesh at the partitions' measured power (`make own-top-drop`) 0.74% / 0.77%; along each rail at most 0.93% on VDD and 0.96% on VSS (`make own-targets`) | `lane_slice_route` tenth pass, `control_route` run 18, `vdsp_route` eighth build, `own_checks` |
 | Placed cells | about 139,000 | about 236,000 (4 x 46,550 + 34,507 + 15,882 top, on the final layouts), missed: six lanes is the fewest allowed | `lane_slice_route`, `control_route`, `vdsp_route` |
-| Whole sign-off at every level | SIGNOFF PASS | slice (tenth pass), control (run 18), top (eighth build), ECO A and ECO B: SIGNOFF PASS each; `make signoff` has not yet run in one pass | `lane_slice_route` tenth pass, `control_route` run 18, `vdsp_route` eighth build, `eco` |
+| Whole sign-off at every level | SIGNOFF PASS | slice (tenth pass), control (run 18), top (eighth build), ECO A, ECO B, and the top with both ECO layouts in it: SIGNOFF PASS each (the last at setup +44.0 ps, hold +12.7 ps, 146.89 mW); `make signoff` has not yet run in one pass | `lane_slice_route` tenth pass, `control_route` run 18, `vdsp_route` eighth build, `eco` |
 
 ## Status
 
@@ -88,7 +88,12 @@ eco-layout ECO=a`, `make eco-signoff ECO=a`). ECO B adds 6 cells to control's
 run 18 and is signed off (SIGNOFF PASS). ECO A adds 366 cells to the slice's
 tenth pass and takes 164 threshold swaps for the setup that its gates cost
 (+15.1 ps between registers, hold +6.0 ps, no route marker), and is signed
-off as well (SIGNOFF PASS, `eco`).
+off as well (SIGNOFF PASS, `eco`). Neither ECO changes a partition's ports,
+pins, outline or clock tree, so the top's eighth build carries both as it
+stands: with the ECO layouts' views and GDS, and the RTL, bench and cases of
+a copy with both ECOs applied (`make eco-top-signoff`), it is signed off
+again (SIGNOFF PASS, `vdsp_eco_ab`), and the project's own flat timing and
+scan shift pass on it.
 
 | Item | State |
 |---|---|
@@ -98,9 +103,9 @@ off as well (SIGNOFF PASS, `eco`).
 | Lane slice | tenth pass (commit `61b7e7d` scripts): routed clean, +15.8 ps between registers and hold +6.0 ps, final layout, GDS and views; SIGNOFF PASS |
 | Control | run 18 (commit `61b7e7d` scripts): routed clean, +16.1 ps between registers and hold +3.4 ps, no pin over the slew limit, final layout, GDS and views; SIGNOFF PASS |
 | Top | eighth build on the tenth pass's and run 18's views (commit `e882551` scripts): GDS with no route marker and no pin over a limit, setup +44.5 ps, hold +12.7 ps at FF; SIGNOFF PASS |
-| Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); on the eighth build and the present partitions: reset simulation, scan shift through all 60 chains, flat timing in both modes at SS, TT and FF on sign-off's final views, port clocks, channels and the drop along each rail pass; the outlines of all three levels and control's utilization fail against the plan (listed in `signoff/pending`) |
-| Whole sign-off | SIGNOFF PASS at every level (slice tenth pass, control run 18, top eighth build) and for ECO A and ECO B; `make signoff` has not yet run in one pass |
-| ECO A and ECO B | both signed off (SIGNOFF PASS): ECO B adds 6 cells to control's run 18, ECO A 366 cells and 164 threshold swaps to the slice's tenth pass; neither moves a cell of the start (`eco`); the top has not been built on the ECO views |
+| Own checks (`make own-checks`) | written and each seen to fail on planted faults (`own_checks`); on the eighth build and the present partitions: reset simulation, scan shift through all 60 chains, flat timing in both modes at SS, TT and FF on sign-off's final views, port clocks, channels and the drop along each rail pass; the outlines of all three levels and control's utilization fail against the plan (listed in `signoff/pending`); on the top with both ECOs (`make own-eco-checks`), scan shift through the ECO layouts' 16 chains and flat timing in both modes at SS, TT and FF pass (setup +15.1 ps at SS, hold +1.6 ps at FF) |
+| Whole sign-off | SIGNOFF PASS at every level (slice tenth pass, control run 18, top eighth build), for ECO A and ECO B, and for the top with both; `make signoff` has not yet run in one pass |
+| ECO A and ECO B | both signed off (SIGNOFF PASS): ECO B adds 6 cells to control's run 18, ECO A 366 cells and 164 threshold swaps to the slice's tenth pass; neither moves a cell of the start (`eco`). The top's eighth build with both ECO layouts in it: SIGNOFF PASS, setup +44.0 ps, hold +12.7 ps; flat timing and scan shift of the ECO layouts pass (`eco`, `own_checks`) |
 
 ## Using the repository
 
@@ -112,14 +117,16 @@ Nothing of the kit is copied into the repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: the lock, the model's self-test, design, bench, mutants and coverage at every level, the lane slice through global placement with the floorplan check, and `signoff run --early` on every level (about 20 minutes on an idle 15-core machine, 39 minutes at commit `e451d4c` beside flow runs) |
+| `make ci` | The test command, run by `.ci/run`: the lock, the model's self-test, design, bench, mutants and coverage at every level, the lane slice through global placement with the floorplan check, `signoff run --early` on every level, and both ECO copies and the combined one with its design and bench checks at the top (about 20 minutes on an idle 15-core machine, 39 minutes at commit `e451d4c` beside flow runs) |
 | `make bench` | The twelve top-level bench runs on the RTL |
 | `make unit` | The unit benches of the slice, control and top |
 | `make place LEVEL=lane_slice` | Synthesis, scan, floorplan, power grid and placement of one level; databases in `build/LEVEL/` |
 | `make route LEVEL=lane_slice` | The same level on through the clock tree, routing, repair on the routed wires, the threshold-swap ECO and fill to `6_final.odb` and `6_final.gds` |
 | `make top-gds` | The top from the partitions' routed views to its GDS |
+| `make eco-top-signoff` | The top's final layout with the ECO A and ECO B layouts in it: the copy with both ECOs, the ECO layouts' views, the merged GDS and `signoff run signoff/vdsp_eco_ab.toml` |
 | `make own-checks` | The project's own checks: four-state reset simulation (Icarus), scan shift through every chain, flat timing in OpenSTA, and the targets that `signoff` does not measure |
-| `make signoff` | Every level from a clean checkout to GDS, `signoff run` at each, then the own checks (hours; outside CI) |
+| `make own-eco-checks` | Scan shift through every chain of the ECO layouts, and flat timing of the top with both ECOs on its sign-off runs' views |
+| `make signoff` | Every level from a clean checkout to GDS, `signoff run` at each, both ECOs and the top that carries them, then the own checks (hours; outside CI) |
 | `python3 -m model.gen_cases` | Rewrites the test programs in `tests/cases/` |
 
 Make `build/` a link to a folder outside the checkout if you want results to
