@@ -122,7 +122,7 @@ eco-match: build/kit/copied
 # The layout reruns when the start's database, netlist or SPEF, or a script that it reads, changes
 # content. The start is read as a file here, not made.
 ECO_LAYOUT_INPUTS = $(ECO_START) $(basename $(ECO_START)).v $(basename $(ECO_START)).spef eco/eco.mk \
-  eco/$(ECO)/layout.tcl $(wildcard eco/$(ECO)/swap.tcl) flow/common/flavours.tcl scripts/eco_match.py scripts/netlist_text.py flow/common/kit.tcl flow/common/open.tcl \
+  eco/$(ECO)/layout.tcl eco/common.tcl $(wildcard eco/$(ECO)/swap.tcl) flow/common/flavours.tcl scripts/eco_match.py scripts/netlist_text.py flow/common/kit.tcl flow/common/open.tcl \
   flow/common/checks.tcl flow/common/report.tcl flow/common/extract.tcl flow/common/netlist.tcl \
   flow/common/routing.tcl flow/common/reroute.tcl flow/common/gds.py flow/$(ECO_LEVEL)/setup.tcl \
   flow/$(ECO_LEVEL)/route.tcl constraints/budgets.tcl constraints/$(ECO_LEVEL)/func.sdc /opt/signoff/sdc.tcl
@@ -135,13 +135,17 @@ $(ECO_OUT)/layout.key: FORCE
 # The layout ECO and its GDS. A layout script whose detailed route stops on a pin without an
 # access point names the pin's cell in eco_stopped.txt, and a new session of it (ECO_RETRY) routes
 # again with the wires off around every such cell, as long as each attempt names a new one.
+# Only ECO A's script starts a new session from its saved routing start; ECO B's would repeat its
+# first, so it gets no further attempt.
+ECO_ATTEMPTS_a := 1 2 3 4
+ECO_ATTEMPTS_b :=
 ECO_SESSION = LEVEL=$(ECO_LEVEL) ECO_START=$(ECO_START) ECO_OUT=$(ECO_OUT) ECO_MATCH=$(ECO_OUT)/match.tcl
 $(ECO_OUT)/6_final.gds: $(ECO_OUT)/layout.key build/kit/copied
 	@$(MAKE) --no-print-directory eco-match
 	@rm -f $(ECO_OUT)/eco_stopped.txt
 	@$(ECO_SESSION) $(RUN) $(ECO_OUT)/layout.log -- openroad -threads $(ECO_THREADS) -no_init -exit \
 	  eco/$(ECO)/layout.tcl || { \
-	for attempt in 1 2 3 4; do \
+	for attempt in $(ECO_ATTEMPTS_$(ECO)); do \
 	  stopped=$$(cat $(ECO_OUT)/eco_stopped.txt 2>/dev/null | wc -l); \
 	  [ $$stopped -ge $$attempt ] || exit 1; \
 	  $(ECO_SESSION) ECO_RETRY=$$attempt $(RUN) $(ECO_OUT)/layout_retry_$$attempt.log -- \

@@ -1,28 +1,6 @@
 # ECO A on the lane slice's routed database
 
-set stage_corners {SS FF}
-source flow/common/open.tcl
-source flow/common/checks.tcl
-source flow/common/report.tcl
-source flow/common/extract.tcl
-source flow/common/netlist.tcl
-source flow/common/routing.tcl
-source flow/common/reroute.tcl
-source flow/$level/route.tcl
-
-set start $::env(ECO_START)
-set out $::env(ECO_OUT)
-file mkdir $out/reports
-source $::env(ECO_MATCH)
-
-# Return a net of the database by name, or stop.
-proc eco_net {name} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL"} {
-    error "eco: no net $name in the database"
-  }
-  return $net
-}
+source eco/common.tcl
 
 # Return the net on a register's D pin, or stop. The database escapes the brackets of the
 # register names that synthesis gave.
@@ -35,23 +13,6 @@ proc register_input {name} {
   if {$net eq "NULL"} {
     error "eco: $name/D is not connected"
   }
-  return $net
-}
-
-# Add a gate with its inputs on the given nets, and return its new output net.
-proc add_gate {name master_name inputs output} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "eco: no master $master_name"
-  }
-  set inst [odb::dbInst_create $block $master ${name}_gate]
-  foreach {pin net} $inputs {
-    [$inst findITerm $pin] connect $net
-  }
-  set net [odb::dbNet_create $block $name]
-  [$inst findITerm $output] connect $net
-  lappend ::eco_gates $inst
   return $net
 }
 
@@ -111,35 +72,6 @@ proc move_inputs {from to} {
     error "eco: no register input on [$from getName]"
   }
   return $moved
-}
-
-# Return the centre of the placed cells that drive a cell's inputs and take its output.
-proc anchor {inst} {
-  set x 0
-  set y 0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set other_inst [$other getInst]
-      if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} {
-        continue
-      }
-      if {[$iterm isOutputSignal] != [$other isOutputSignal]} {
-        set box [$other_inst getBBox]
-        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-        incr count
-      }
-    }
-  }
-  if {$count == 0} {
-    error "eco: [$inst getName] connects to no placed cell"
-  }
-  return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
 # Take the wires off every net of the cells that abut a new cell in its row, as the flow's repair
@@ -211,22 +143,8 @@ if {[info exists ::env(ECO_RETRY)]} {
   }
   close $file
 } else {
-  read_db $start
-  set_dont_use [get_lib_cells $dont_use_cells]
+  set before [open_start]
   set block [ord::get_db_block]
-
-  # Time the start on its own extraction. A new extraction here would drop the router's patches
-  # from the database that this script saves, so the start's SPEF from the flow is read instead.
-  set start_spef [file rootname $start].spef
-  if {![file exists $start_spef]} {
-    error "eco: no extraction $start_spef beside the start database"
-  }
-  foreach corner $stage_corners {
-    read_spef -corner $corner $start_spef
-  }
-  set ::clock_tree_built 1
-  read_constraints
-  set before [timing_figures eco_start]
 
   # check the match against this database
   foreach {key entry} [array get eco_register] {
@@ -377,41 +295,10 @@ if {[info exists ::env(ECO_RETRY)]} {
   }
   puts "eco: $cleared filler cells taken out around [llength $eco_gates] new gates"
 
-  # legalize the new gates alone, then fill the rest of the cleared space
-  set locked [lock_unchanged $cells_before]
-  detailed_placement
-  unlock_cells $locked
-  set fillers {}
-  foreach flavour {L SL R} {
-    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-  }
-  filler_placement -prefix eco_a_filler_ $fillers
-  check_placement -verbose
-  global_connect
-  check_supplies {VDD VSS}
-
-  # Count the logic cells added and moved. The fill is left out, as it is in sign-off's count.
-  set added 0
-  set moved 0
+  # legalize the new gates alone, fill the rest of the cleared space, and count the change
+  legalize_new_cells $cells_before eco_a_filler_
   set cells_after [placed_cells]
-  dict for {name cell} $cells_after {
-    if {[sta::find_liberty_cell [[[$block findInst $name] getMaster] getName]] eq "NULL"} {
-      continue
-    }
-    if {![dict exists $cells_before $name]} {
-      incr added
-    } elseif {[dict get $cells_before $name] ne $cell} {
-      incr moved
-      puts "eco: cell $name moved from [lindex [dict get $cells_before $name] 1] to [lindex $cell 1]"
-    }
-  }
-  puts "eco: $added cells added, $moved moved"
-  if {$moved > 0} {
-    error "eco: $moved cells of the start moved"
-  }
-  if {$added + $moved > 400} {
-    error "eco: $added cells added and $moved moved, more than 400"
-  }
+  lassign [count_changes $cells_before $cells_after] added moved
 
   # Time the placed change before routing it. Nets whose pins changed lose their extracted wires
   # and count only their pins, so these figures are a little optimistic on the new nets.
@@ -442,29 +329,7 @@ if {[info exists ::env(ECO_RETRY)]} {
   close $file
 }
 
-set drc_report $out/reports/eco_drc.rpt
-utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_repair_iterations} message]
-set log [utl::teeStringEnd]
-if {$failed} {
-  if {[regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $log -> name]} {
-    set file [open $out/eco_stopped.txt a]
-    puts $file $name
-    close $file
-    puts "eco: no access point on a pin of $name, added to $out/eco_stopped.txt"
-  }
-  error $message
-}
-set markers [route_markers $drc_report]
-puts "eco: $markers violations left"
-if {$markers > 0} {
-  error "eco: $markers detailed-route violations, see $drc_report"
-}
-if {[check_antennas -report_file $out/reports/eco_antennas.rpt]} {
-  error "eco: antenna violations, see $out/reports/eco_antennas.rpt"
-}
-global_connect
-check_supplies {VDD VSS}
+set markers [detail_route_checked]
 
 # Write the routed database for the threshold swaps (eco/a/swap.tcl), which write the final
 # database, its DEF and netlist. The swaps move no wire, so this extraction stands for them.

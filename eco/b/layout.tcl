@@ -1,92 +1,9 @@
 # ECO B on control's routed database
 
-set stage_corners {SS FF}
-source flow/common/open.tcl
-source flow/common/checks.tcl
-source flow/common/report.tcl
-source flow/common/extract.tcl
-source flow/common/netlist.tcl
-source flow/common/routing.tcl
-source flow/common/reroute.tcl
-source flow/$level/route.tcl
+source eco/common.tcl
 
-set start $::env(ECO_START)
-set out $::env(ECO_OUT)
-file mkdir $out/reports
-source $::env(ECO_MATCH)
-
-read_db $start
-set_dont_use [get_lib_cells $dont_use_cells]
+set before [open_start]
 set block [ord::get_db_block]
-
-# Time the start on its own extraction. A new extraction here would drop the router's patches
-# from the database that this script saves, so the start's SPEF from the flow is read instead.
-set start_spef [file rootname $start].spef
-if {![file exists $start_spef]} {
-  error "eco: no extraction $start_spef beside the start database"
-}
-foreach corner $stage_corners {
-  read_spef -corner $corner $start_spef
-}
-set ::clock_tree_built 1
-read_constraints
-set before [timing_figures eco_start]
-
-# Return a net of the database by name, or stop.
-proc eco_net {name} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL"} {
-    error "eco: no net $name in the database"
-  }
-  return $net
-}
-
-# Add a gate with its inputs on the given nets, and return its new output net.
-proc add_gate {name master_name inputs output} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "eco: no master $master_name"
-  }
-  set inst [odb::dbInst_create $block $master ${name}_gate]
-  foreach {pin net} $inputs {
-    [$inst findITerm $pin] connect $net
-  }
-  set net [odb::dbNet_create $block $name]
-  [$inst findITerm $output] connect $net
-  lappend ::eco_gates $inst
-  puts "eco: added ${name}_gate ($master_name)"
-  return $net
-}
-
-# Return the centre of the placed cells that drive a cell's inputs and take its output.
-proc anchor {inst} {
-  set x 0
-  set y 0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set other_inst [$other getInst]
-      if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} {
-        continue
-      }
-      if {[$iterm isOutputSignal] != [$other isOutputSignal]} {
-        set box [$other_inst getBBox]
-        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-        incr count
-      }
-    }
-  }
-  if {$count == 0} {
-    error "eco: [$inst getName] connects to no placed cell"
-  }
-  return [list [expr {$x / $count}] [expr {$y / $count}]]
-}
 
 # check the match against this database
 foreach {label entry} [array get eco_register] {
@@ -184,42 +101,10 @@ foreach inst $eco_gates {
 }
 puts "eco: $cleared filler cells taken out around [llength $eco_gates] new gates"
 
-# legalize the new gates alone, then fill the rest of the cleared space
-set locked [lock_unchanged $cells_before]
-detailed_placement
-unlock_cells $locked
-set fillers {}
-foreach flavour {L SL R} {
-  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement -prefix eco_b_filler_ $fillers
-check_placement -verbose
-global_connect
-check_supplies {VDD VSS}
-
-# Count the logic cells added and moved. The fill is left out, as it is in sign-off's count.
-set added 0
-set moved 0
+# legalize the new gates alone, fill the rest of the cleared space, and count the change
+legalize_new_cells $cells_before eco_b_filler_
 set cells_after [placed_cells]
-dict for {name cell} $cells_after {
-  if {[sta::find_liberty_cell [[[$block findInst $name] getMaster] getName]] eq "NULL"} {
-    continue
-  }
-  if {![dict exists $cells_before $name]} {
-    incr added
-    puts "eco: new cell $name at [lindex $cell 1]"
-  } elseif {[dict get $cells_before $name] ne $cell} {
-    incr moved
-    puts "eco: cell $name moved from [lindex [dict get $cells_before $name] 1] to [lindex $cell 1]"
-  }
-}
-puts "eco: $added cells added, $moved moved"
-if {$moved > 0} {
-  error "eco: $moved cells of the start moved"
-}
-if {$added + $moved > 400} {
-  error "eco: $added cells added and $moved moved, more than 400"
-}
+lassign [count_changes $cells_before $cells_after] added moved
 
 # Take the wires off the nets whose pins changed and off the nets of the cells that abut the new
 # gates, and route them again. The new fill is taken as it was, so that it counts as no change.
@@ -235,18 +120,7 @@ set overflow [route_overflow -end_incremental -congestion_report_file $out/repor
 if {$overflow > 0} {
   error "eco: $overflow overflow, see $out/reports/eco_congestion.rpt"
 }
-set drc_report $out/reports/eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_repair_iterations
-set markers [route_markers $drc_report]
-puts "eco: $markers violations left"
-if {$markers > 0} {
-  error "eco: $markers detailed-route violations, see $drc_report"
-}
-if {[check_antennas -report_file $out/reports/eco_antennas.rpt]} {
-  error "eco: antenna violations, see $out/reports/eco_antennas.rpt"
-}
-global_connect
-check_supplies {VDD VSS}
+set markers [detail_route_checked]
 
 # write the database, its DEF and the netlist
 check_output_nets
