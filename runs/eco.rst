@@ -147,3 +147,11 @@ control's, so the top was not repaired again.
    * - Clock skew (ps)
      - 99.4
      - 99.4
+
+The two layout scripts now share their session, gate, placement, count and route procedures
+in ``eco/common.tcl`` (commit ``24cc7b6``). Both ECOs were run again with them at their
+recorded thread counts (``make eco-layout ECO=b`` and ``ECO=a`` with ``ECO_OUT`` under a
+scratch folder). ECO A stopped on DRT-1231 at the same register file pin and routed on its
+first retry, as before. Each database, DEF and netlist equals the signed-off one byte for byte,
+the GDS compare equal in KLayout's layout diff, and the SPEF differs only in its date line, so
+the sign-off runs above stand for these scripts.
