@@ -19,7 +19,7 @@ The machine, its encoding, latencies and physical plan are in
 ## Targets and results
 
 Figures come from the runs named beside them, recorded in `runs/runs.csv`
-with the commit they were made on (up to `a54a273`; the latest partition runs are `lane_slice_route` tenth pass and `control_route` run 18, made with the slew stage of commit `61b7e7d` and signed off at `957f13f` and `e882551`; the ECOs in `eco` at `957f13f` and `219f34f`; the latest top run is `vdsp_route` eighth build on the tenth pass's and run 18's views, at `e882551`, signed off again with both ECO layouts in it as `vdsp_eco_ab` at `a54a273`). Placement figures are at
+with the commit they were made on (up to `a54a273`; the latest partition runs are `lane_slice_route` tenth pass and `control_route` run 18, made with the slew stage of commit `61b7e7d` and signed off at `957f13f` and `e882551`; the ECOs in `eco` at `957f13f` and `219f34f`, whose layouts the shared procedures of `24cc7b6` repeat byte for byte; the latest top run is `vdsp_route` eighth build on the tenth pass's and run 18's views, at `e882551`, signed off again with both ECO layouts in it as `vdsp_eco_ab` at `a54a273`). Placement figures are at
 SS with scan flops, clock gates, 5% OCV and 35 ps uncertainty, ideal clocks
 and estimated wires. Routed figures use extracted parasitics. Every figure
 that rests on the SRAMs' typical-only timing, or on a partition's view, is an
